@@ -33,12 +33,6 @@ module wau_tb;
   localparam logic [31:0] STATUS_NEXT_COMPLETE = 32'h08;
   localparam logic [31:0] STATUS_BUSY = 32'h10;
 
-  // Vector kinds
-  localparam int VECTOR_RANDOM = 0;
-  localparam int VECTOR_EXTREME = 1;
-  localparam int VECTOR_SMALL = 2;
-  localparam int VECTOR_MIXED = 3;
-
   // result_ready patterns
   localparam int READY_MANUAL = 0;
   localparam int READY_RANDOM = 1;
@@ -168,8 +162,8 @@ module wau_tb;
   // Run state
   string test_name;
   int unsigned seed;
-  int unsigned random_state;
-  int unsigned noise_state;
+  random_source generator = new;
+  random_source noise = new;
   longint cycle;
   longint watchdog_limit;
   int errors;
@@ -272,18 +266,12 @@ module wau_tb;
 
   // Random numbers
   function automatic int unsigned random_word();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
+    return generator.word();
   endfunction
 
   // Idle port values come from their own generator, so the scenarios do not depend on them
   function automatic int unsigned noise_word();
-    noise_state ^= noise_state << 13;
-    noise_state ^= noise_state >> 17;
-    noise_state ^= noise_state << 5;
-    return noise_state;
+    return noise.word();
   endfunction
 
   function automatic logic [127:0] noise_vector();
@@ -291,40 +279,15 @@ module wau_tb;
   endfunction
 
   function automatic int random_below(input int limit);
-    if (limit <= 1)
-      return 0;
-    return int'(random_word() % limit);
+    return generator.below(limit);
   endfunction
 
   function automatic int random_range(input int low, input int high);
-    return low + random_below(high - low + 1);
+    return generator.range(low, high);
   endfunction
 
   function automatic logic [127:0] random_vector(input int kind);
-    logic [127:0] vector;
-    int style;
-    style = kind;
-    if (style == VECTOR_MIXED)
-      style = random_below(3);
-    for (int c = 0; c < CHANNELS; c++) begin
-      case (style)
-        VECTOR_EXTREME: begin
-          case (random_below(8))
-            0: vector[8*c +: 8] = 8'h80;
-            1: vector[8*c +: 8] = 8'h81;
-            2: vector[8*c +: 8] = 8'h7F;
-            3: vector[8*c +: 8] = 8'h7E;
-            4: vector[8*c +: 8] = 8'h00;
-            5: vector[8*c +: 8] = 8'hFF;
-            6: vector[8*c +: 8] = 8'h01;
-            default: vector[8*c +: 8] = 8'(random_word());
-          endcase
-        end
-        VECTOR_SMALL: vector[8*c +: 8] = 8'(random_range(-8, 7));
-        default: vector[8*c +: 8] = 8'(random_word());
-      endcase
-    end
-    return vector;
+    return generator.vector(kind);
   endfunction
 
   function automatic logic [127:0] filled_vector(input logic [7:0] channel);
@@ -2216,12 +2179,12 @@ module wau_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    random_state = name_hash(test_name) ^ (seed * 32'h9E3779B9);
-    if (random_state == 0)
-      random_state = 32'h1234_5678;
-    noise_state = random_state ^ 32'h5A5A_C3C3;
-    if (noise_state == 0)
-      noise_state = 32'h8765_4321;
+    generator.state = name_hash(test_name) ^ (seed * 32'h9E3779B9);
+    if (generator.state == 0)
+      generator.state = 32'h1234_5678;
+    noise.state = generator.state ^ 32'h5A5A_C3C3;
+    if (noise.state == 0)
+      noise.state = 32'h8765_4321;
     #1ps;
     $display("wau_tb: test %s, seed %0d, clk period %0d ps", test_name, seed, period_ps);
 

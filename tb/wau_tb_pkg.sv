@@ -24,6 +24,63 @@ package wau_tb_pkg;
     logic present;
   } query_t;
 
+  // Vector kinds
+  localparam int VECTOR_RANDOM = 0;
+  localparam int VECTOR_EXTREME = 1;
+  localparam int VECTOR_SMALL = 2;
+  localparam int VECTOR_MIXED = 3;
+
+  // Xorshift generator
+  // Keep the generator in a class, because Verilator copies a module function into every caller, and the bench's
+  // two hundred calls of the vector builder then take minutes to compile.
+  class random_source;
+    int unsigned state;
+
+    function int unsigned word();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int below(input int limit);
+      if (limit <= 1)
+        return 0;
+      return int'(word() % limit);
+    endfunction
+
+    function int range(input int low, input int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function logic [127:0] vector(input int kind);
+      logic [127:0] result;
+      int style;
+      style = kind;
+      if (style == VECTOR_MIXED)
+        style = below(3);
+      for (int c = 0; c < CHANNELS; c++) begin
+        case (style)
+          VECTOR_EXTREME: begin
+            case (below(8))
+              0: result[8*c +: 8] = 8'h80;
+              1: result[8*c +: 8] = 8'h81;
+              2: result[8*c +: 8] = 8'h7F;
+              3: result[8*c +: 8] = 8'h7E;
+              4: result[8*c +: 8] = 8'h00;
+              5: result[8*c +: 8] = 8'hFF;
+              6: result[8*c +: 8] = 8'h01;
+              default: result[8*c +: 8] = 8'(word());
+            endcase
+          end
+          VECTOR_SMALL: result[8*c +: 8] = 8'(range(-8, 7));
+          default: result[8*c +: 8] = 8'(word());
+        endcase
+      end
+      return result;
+    endfunction
+  endclass
+
   // Expected result of one accepted query
   // Each outcome is {empty, data}. A query accepted while SCALE was changing has one outcome for each value
   // that it may have captured.
