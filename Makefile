@@ -12,7 +12,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 LEVELS := wau_partition wau_top
 RTL := $(sort $(wildcard rtl/*.sv))
-STAGE_SCRIPTS := flow/scripts/load.tcl
+STAGE_SCRIPTS := flow/scripts/load.tcl flow/scripts/scan.tcl
 
 .PHONY: all ci-flow check-floorplan clean FORCE
 all: wau_top-detail_place
@@ -78,6 +78,19 @@ $(call stage_rules,$(1),power_grid,2_3_power_grid.odb,$(BUILD)/$(1)/2_2_macro_pl
 $(call stage_rules,$(1),pin_place,2_4_pin_place.odb,$(BUILD)/$(1)/2_3_power_grid.odb)
 $(call stage_rules,$(1),global_place,3_1_global_place.odb,$(BUILD)/$(1)/2_4_pin_place.odb)
 $(call stage_rules,$(1),detail_place,3_2_detail_place.odb,$(BUILD)/$(1)/3_1_global_place.odb)
+$(call stage_rules,$(1),cts,4_1_cts.odb,$(BUILD)/$(1)/3_2_detail_place.odb)
+$(call stage_rules,$(1),global_route,5_1_grt.odb,$(BUILD)/$(1)/4_1_cts.odb)
+$(call stage_rules,$(1),detail_route,5_2_route.odb,$(BUILD)/$(1)/5_1_grt.odb)
+$(call stage_rules,$(1),finish,final.odb,$(BUILD)/$(1)/5_2_route.odb)
+
+# Stream the layout with the cells' and blocks' GDS
+# The kit's memories have no GDS, so their cells stay empty.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb
+	$(call orfs,$(1)) do-gds GDS_ALLOW_EMPTY='fake.*'
+	cp $(call orfs_results,$(1))/6_final.gds $$@
+
+.PHONY: $(1)-gds
+$(1)-gds: $(BUILD)/$(1)/final.gds
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -85,9 +98,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Partition abstract for the top
 # Each timing view is written in a session with only its own corner loaded, because with several corners the
 # fast view would get the slow clock to output.
-$(BUILD)/wau_partition/abstract.hash: $(BUILD)/wau_partition/3_2_detail_place.odb flow/scripts/abstract.tcl \
+$(BUILD)/wau_partition/abstract.hash: $(BUILD)/wau_partition/final.odb flow/scripts/abstract.tcl \
   $(STAGE_SCRIPTS) $(LEVEL_INPUTS.wau_partition) FORCE
-	$(call stamp,$@,$(BUILD)/wau_partition/3_2_detail_place.odb flow/scripts/abstract.tcl $(STAGE_SCRIPTS) \
+	$(call stamp,$@,$(BUILD)/wau_partition/final.odb flow/scripts/abstract.tcl $(STAGE_SCRIPTS) \
 	  $(LEVEL_INPUTS.wau_partition))
 
 $(PARTITION_VIEWS) &: $(BUILD)/wau_partition/abstract.hash

@@ -60,8 +60,9 @@ set_output_delay {*}$config_outside -max 943 $axi_outputs
 set_output_delay {*}$config_outside -min 0 $axi_outputs
 
 # Scan ports
-# The scan ports cross the top unregistered to the partitions, which expect them 472 ps after the clock. Outside
-# the block they get 189 ps, which leaves about 280 ps for the route from the south edge.
+# scan_en crosses the top unregistered to the partitions, which expect it 472 ps after the clock. Outside the
+# block it gets 189 ps, which leaves about 280 ps for the route from the south edge. The scan inputs and outputs
+# meet spine scan flip-flops and get the same.
 set_input_delay {*}$core_outside -max 189 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core_outside -max 189 [get_ports scan_out*]

@@ -1,5 +1,8 @@
-include = "signoff/wau_top.limits.toml"
+include = ["signoff/wau_top.limits.toml", "signoff/wau_top.power.toml"]
 design = "design.json"
+
+# cfg_clk is clk divided by two outside the block, with its rising edges on every other clk edge
+related_clocks = [["clk", "cfg_clk"]]
 
 [files]
 synth = "build/wau_top/1_synth.v"
@@ -27,6 +30,11 @@ name = "wau_partition"
 lef = "build/wau_partition/wau_partition.lef"
 gds = "build/wau_partition/final.gds"
 lib = { slow = "build/wau_partition/wau_partition_slow.lib", fast = "build/wau_partition/wau_partition_fast.lib", typical = "build/wau_partition/wau_partition_typical.lib" }
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold each scan chain for half a period where it crosses a level or a clock"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -3,18 +3,21 @@
 source [file dirname [info script]]/load.tcl
 set corner $::env(SESSION_CORNERS)
 read_libraries
-read_db $build_dir/3_2_detail_place.odb
+read_db $build_dir/final.odb
+set_flow_environment
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # Read the constraints without their driving cells
 # The timing model would count the driving cell of an input into every arc from it, and the top times its own
 # drivers into the model.
+set ::clock_tree_built 1
 rename set_driving_cell constraint_driving_cell
 proc set_driving_cell { args } { }
 read_constraints $::env(SDC_FILE)
 rename set_driving_cell {}
 rename constraint_driving_cell set_driving_cell
-set_flow_environment
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # Write the timing model of this corner
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $build_dir/$::env(DESIGN_NAME)_$corner.lib

@@ -11,6 +11,10 @@ link_design $::env(DESIGN_NAME)
 # Remove the buffers of synthesis, which placement repair sizes afresh
 remove_buffers
 
+# Swap the flip-flops for scan flip-flops
+source [file dirname [info script]]/scan.tcl
+scan_swap
+
 set block [ord::get_db_block]
 foreach library [[ord::get_db] getLibs] {
   if { [$library findSite $::env(PLACE_SITE)] != "NULL" } {

@@ -58,3 +58,18 @@ export SUPPLY_PIN_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Clock tree
+# LVT buffers, from the strongest at the root to the leaf clusters, routed on M4 and above.
+export MEMORY_CLOCK_PINS = clk rclk wclk
+export MEMORY_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Timing repair margins
+# The hold margin covers the difference between this level alone and flat timing of both levels.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,159 @@
+# Clock tree synthesis
+
+source [file dirname [info script]]/load.tcl
+load_stage 3_2_detail_place
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+
+# Take the memories off their clock nets
+# The tree builder would give them a macro tree of their own, clocked well ahead of the registers. They are hung
+# on the register tree once it is built.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] || [$master getName] == [expr { [info exists ::env(PARTITION_MASTER)] ? $::env(PARTITION_MASTER) : "" }] } {
+    continue
+  }
+  foreach name $::env(MEMORY_CLOCK_PINS) {
+    set pin [$inst findITerm $name]
+    if { $pin != "NULL" && [$pin getNet] != "NULL" } {
+      lappend memory_clocks $pin [$pin getNet]
+      $pin disconnect
+    }
+  }
+}
+
+# Build the tree
+# Clock wires are estimated on M5, the lowest clock layer that the tree's long wires take, in place of the
+# platform's 51 ohm/um. The leaf clusters stay within one memory column's pin channel.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -repair_clock_nets
+
+# Find the nets at the ends of the buffer tree below a net
+proc clock_leaves { net } {
+  set leaves {}
+  set pending [list $net]
+  while { [llength $pending] } {
+    set pending [lassign $pending current]
+    set below {}
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+        set output [$inst findITerm Y]
+        if { [$output getNet] != "NULL" } {
+          lappend below [$output getNet]
+        }
+      }
+    }
+    if { [llength $below] } {
+      lappend pending {*}$below
+    } else {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+# Report the slow-corner latency of the registers behind each clock gate
+proc report_clock_groups { } {
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [get_cells -of_objects $pin]
+    if { ![regexp {^(SDF|DFF|DLL|ICG)} [get_property $inst ref_name] kind] } {
+      continue
+    }
+    set gate root
+    set net [get_nets -of_objects $pin]
+    for { set depth 0 } { $depth < 40 } { incr depth } {
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if { $driver == "" } {
+        break
+      }
+      set driver_inst [get_cells -of_objects $driver]
+      if { [string match ICG* [get_property $driver_inst ref_name]] } {
+        set gate [get_full_name $driver_inst]
+        break
+      }
+      set net [get_nets -of_objects [get_pins [get_full_name $driver_inst]/A]]
+    }
+    dict lappend groups "$kind $gate" [get_property $pin arrival_max_rise]
+  }
+  dict for {key values} $groups {
+    set sorted [lsort -real $values]
+    set sum 0.0
+    foreach value $values {
+      set sum [expr { $sum + $value }]
+    }
+    puts [format "Clock group %-48s %5d sinks  %6.1f %6.1f %6.1f ps" $key [llength $values] [lindex $sorted 0] \
+      [expr { $sum / [llength $values] }] [lindex $sorted end]]
+  }
+}
+
+# Hang each memory on the tree through a buffer of its own
+# The buffer is driven from the net above the leaf nearest to the memory, so the memory is clocked at about the
+# time of the registers at that leaf. Hung on a leaf net itself, its long wire and pin load made it 100 to 300 ps
+# later than them.
+set index 0
+foreach {pin net} $memory_clocks {
+  lassign [$pin getAvgXY] found x y
+  set source $net
+  set best_distance -1
+  foreach leaf [clock_leaves $net] {
+    foreach iterm [$leaf getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lassign [[$iterm getInst] getLocation] leaf_x leaf_y
+        set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+        if { $best_distance < 0 || $distance < $best_distance } {
+          set source [[[$iterm getInst] findITerm A] getNet]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)] memory_clock_buffer_$index]
+  set output [odb::dbNet_create $block memory_clock_$index]
+  $output setSigType CLOCK
+  incr index
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "Memory [[$pin getInst] getName] clocked from [$source getName] through [$buffer getName]"
+}
+
+# Legalize the tree
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1 -include_internal_latency
+report_clock_groups
+save_stage 4_1_cts_tree
+
+# Read the constraints again against the built tree
+# Port budgets count from the mean clock arrival at the registers, which the SDC measures once the tree stands.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+# A failed hold repair leaves the database as far as it got, for the report below.
+if { [catch { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose } message] } {
+  puts "Hold repair stopped: $message"
+}
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# Report the tree and the timing
+estimate_parasitics -placement
+report_stage 4_1_cts
+report_vt_share
+save_stage 4_1_cts
+save_picture 4_1_cts

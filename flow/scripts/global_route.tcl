@@ -1,0 +1,31 @@
+# Global routing
+
+source [file dirname [info script]]/load.tcl
+set ::clock_tree_built 1
+load_stage 4_1_cts
+source $::env(FASTROUTE_TCL)
+set_propagated_clock [all_clocks]
+
+# Route
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+read_constraints $::env(SDC_FILE)
+report_stage 5_1_grt_before_repair
+
+# Repair slew, setup and hold with global routing parasitics
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
+global_connect
+check_placement -verbose
+
+# Report
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+report_vt_share
+write_guides $build_dir/route.guide
+save_stage 5_1_grt
