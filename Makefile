@@ -15,7 +15,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_SCRIPTS := flow/scripts/load.tcl flow/scripts/scan.tcl
 
 .PHONY: all ci-flow check-floorplan clean FORCE
-all: wau_top-detail_place
+all: wau_top-gds
 
 # Run the flow's Makefile for a level
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -124,6 +124,48 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+
+# Sign-off of both levels and the project's own checks
+# Every step runs even after a failure, so that one run lists every miss. Only SIGNOFF PASS counts as a pass,
+# so a level that its pending list leaves open fails here too.
+OWN_CHECKS := \
+  "xcheck bash scripts/xcheck.sh" \
+  "scan_shift-wau_partition bash scripts/scan_shift.sh wau_partition" \
+  "scan_shift-wau_top bash scripts/scan_shift.sh wau_top" \
+  "flat_timing bash scripts/flat_timing.sh" \
+  "latency python3 scripts/measure_latency.py" \
+  "slvt_share python3 scripts/slvt_share.py" \
+  "floorplan bash scripts/measure_floorplan.sh" \
+  "idle_power python3 scripts/idle_power.py"
+
+.PHONY: signoff
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(PARTITION_VIEWS)
+	@mkdir -p $(BUILD)/measure/signoff
+	@failed=0; summary=(); \
+	for level in $(LEVELS); do \
+	  log=$(BUILD)/measure/signoff/$$level.log; \
+	  echo "signoff: signoff run signoff/$$level.toml, log $$log"; \
+	  signoff run signoff/$$level.toml > $$log 2>&1; \
+	  last=$$(tail -n 1 $$log); \
+	  if [[ "$$last" == "SIGNOFF PASS"* ]]; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  summary+=("$$(printf '%-4s  %-24s %s' $$result $$level "$$last")"); \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  set -- $$check; \
+	  name=$$1; \
+	  shift; \
+	  log=$(BUILD)/measure/signoff/$$name.log; \
+	  echo "signoff: $$*, log $$log"; \
+	  "$$@" > $$log 2>&1; \
+	  status=$$?; \
+	  last=$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1); \
+	  if [ $$status = 0 ]; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  if [ $$result = FAIL ] && grep -q "^$${name%%-*} " signoff/pending; then last="$$last (pending)"; fi; \
+	  summary+=("$$(printf '%-4s  %-24s %s' $$result $$name "$$last")"); \
+	done; \
+	echo "signoff: summary"; \
+	printf '%s\n' "$${summary[@]}"; \
+	[ $$failed = 0 ]
 
 # Unit benches
 .PHONY: unit

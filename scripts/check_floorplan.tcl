@@ -8,10 +8,10 @@ set floorplan [expr { [info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLO
 
 # Targets of each level
 set targets [dict create \
-  wau_partition {utilization 54 aspect 1.5 pin_edges {east} pin_layers {M4 M6} top_layer M6 supply_layer M6 \
-    chains 2} \
-  wau_top {utilization {} aspect {} pin_edges {south north} pin_layers {M5 M7} top_layer M7 supply_layer M9 \
-    chains 8}]
+  wau_partition {utilization 54 aspect 1.5 channel {} pin_edges {east} pin_layers {M4 M6} top_layer M6 \
+    supply_layer M6 chains 2} \
+  wau_top {utilization {} aspect {} channel 12 pin_edges {south north} pin_layers {M5 M7} top_layer M7 \
+    supply_layer M9 chains 8}]
 set target [dict get $targets $level]
 set failures 0
 
@@ -132,6 +132,46 @@ if { $level == "wau_top" } {
 }
 judge [expr { $intruders == 0 }] "$intruders cells within the $::env(MACRO_HALO) um macro keep-outs"
 
+# Measure the channels between partitions
+# Partitions stacked north and south leave a plain channel, and those side by side have the spine between them.
+if { [dict get $target channel] != "" } {
+  set partitions {}
+  foreach inst $macros {
+    if { [[$inst getMaster] getName] == $::env(PARTITION_MASTER) } {
+      lappend partitions $inst
+    }
+  }
+  judge [expr { [llength $partitions] == 4 }] "[llength $partitions] partitions placed (target 4)"
+  foreach first $partitions {
+    foreach second $partitions {
+      if { [string compare [$first getName] [$second getName]] >= 0 } {
+        continue
+      }
+      set a [$first getBBox]
+      set b [$second getBBox]
+      set names "[$first getName] and [$second getName]"
+      if { min([$a xMax], [$b xMax]) > max([$a xMin], [$b xMin]) } {
+        set low [expr { min([$a yMax], [$b yMax]) }]
+        set high [expr { max([$a yMin], [$b yMin]) }]
+        set inside 0
+        foreach inst [$block getInsts] {
+          set box [$inst getBBox]
+          if { ![[$inst getMaster] isBlock] && [$box yMax] > $low && [$box yMin] < $high
+            && [$box xMax] > max([$a xMin], [$b xMin]) && [$box xMin] < min([$a xMax], [$b xMax]) } {
+            incr inside
+          }
+        }
+        judge [expr { [microns [expr { $high - $low }]] <= [dict get $target channel] }] \
+          [format "channel between %s %.2f um, %d cells in it (at most %s um)" $names \
+            [microns [expr { $high - $low }]] $inside [dict get $target channel]]
+      } elseif { min([$a yMax], [$b yMax]) > max([$a yMin], [$b yMin]) } {
+        set width [microns [expr { max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax]) }]]
+        puts [format "INFO  spine between %s %.2f um" $names $width]
+      }
+    }
+  }
+}
+
 # Check signal pins: edges and layers
 set misplaced 0
 set wrong_layer 0
@@ -191,27 +231,52 @@ judge [expr { $::env(SUPPLY_PIN_LAYER) == [dict get $target supply_layer] }] \
 
 # Count scan chains
 # A chain runs from a scan_in port through scan flops, entering each at SI, to a scan_out port. Buffers and
-# inverters on the way are followed.
-proc next_nets { net } {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
+# inverters on the way are followed, a lockup latch is passed from D to Q, and a partition from its scan_in pin
+# to the scan_out pin of the same number. A flop's output also feeds its functional loads, so the search looks
+# through every buffer below a net for the next scan input before it gives up.
+proc next_step { net } {
+  set pending [list $net]
+  set seen {}
+  while { [llength $pending] } {
+    set pending [lassign $pending current]
+    if { [$current getName] in $seen } {
       continue
     }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if { [string match SDF* $master] && $pin == "SI" } {
-      lappend found [list flop [[$inst findITerm QN] getNet]]
-    } elseif { [regexp {^(BUF|INV|HB)} $master] } {
-      foreach out [$inst getITerms] {
-        if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
-          lappend found [list wire [$out getNet]]
+    lappend seen [$current getName]
+    foreach bterm [$current getBTerms] {
+      if { [string match scan_out* [$bterm getName]] } {
+        return [list end {}]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if { [string match SDF* $master] && $pin == "SI" } {
+        return [list flop [[$inst findITerm QN] getNet]]
+      }
+      if { [string match DLL* $master] && $pin == "D" } {
+        return [list latch [[$inst findITerm Q] getNet]]
+      }
+      if { [[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index] } {
+        return [list block [[$inst findITerm "scan_out\[$index\]"] getNet]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if { [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master] } {
+        foreach out [[$iterm getInst] getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+            lappend pending [$out getNet]
+          }
         }
       }
     }
   }
-  return $found
+  return {}
 }
 
 set scan_flops 0
@@ -234,24 +299,17 @@ if { $scan_flops == 0 } {
     set steps 0
     while { $net != "NULL" && $steps < 1000000 } {
       incr steps
-      set ends 0
-      foreach bterm [$net getBTerms] {
-        if { [string match scan_out* [$bterm getName]] } {
-          set ends 1
-        }
-      }
-      if { $ends } {
+      lassign [next_step $net] kind net
+      if { $kind == "end" } {
         incr chains
         break
       }
-      set next [lindex [next_nets $net] 0]
-      if { $next == "" } {
+      if { $kind == "" } {
         break
       }
-      if { [lindex $next 0] == "flop" } {
+      if { $kind == "flop" } {
         incr length
       }
-      set net [lindex $next 1]
     }
     puts "      chain from [$term getName]: $length flops"
     incr chained $length

@@ -124,6 +124,68 @@ foreach {pin net} $memory_clocks {
   puts "Memory [[$pin getInst] getName] clocked from [$source getName] through [$buffer getName]"
 }
 
+# Delay the configuration clock's tree to the core clock's
+# The two clocks are timed together, and the core tree is built late to meet the partitions' own insertion. A
+# chain of the tree's own buffer at the configuration clock's root brings its registers to the same mean
+# latency, so that the paths between the two domains keep their period.
+proc register_clock_pins { port } {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isSequential] || [$master isBlock] } {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if { $clock_pin != "NULL" && [clock_root $clock_pin] == $port } {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+
+proc mean_latency { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $sum / max([llength $pins], 1) }]
+}
+
+source [file dirname [info script]]/scan.tcl
+set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if { $name == "clk" } {
+    continue
+  }
+  estimate_parasitics -placement
+  set target [mean_latency [register_clock_pins clk]]
+  set pins [register_clock_pins $name]
+  set latency [mean_latency $pins]
+  set port_net [[$block findBTerm $name] getNet]
+  lassign [[lindex [$port_net getBTerms] 0] getFirstPinLocation] found x y
+  set count 0
+  while { $latency < $target - 10.0 && $count < 64 } {
+    # Move the loads of the root net behind a new buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] clock_delay_buffer_$count]
+    set output [odb::dbNet_create $block clock_delay_net_$count]
+    $output setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+    estimate_parasitics -placement
+    set latency [mean_latency $pins]
+  }
+  puts [format "Clock %s delayed by %d buffers: mean register latency %.1f ps against %.1f ps" $name $count \
+    $latency $target]
+}
+
 # Legalize the tree
 detailed_placement
 set_propagated_clock [all_clocks]

@@ -8,7 +8,6 @@ set_propagated_clock [all_clocks]
 
 # Route
 detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt -output_maze $build_dir/maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/reports/5_2_antennas.rpt
 
@@ -24,4 +23,5 @@ save_picture 5_2_route
 # Report with extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_constraints $::env(SDC_FILE)
 report_stage 5_2_route

@@ -45,6 +45,12 @@ proc read_constraints { sdc } {
   if { $unmatched } {
     error "$unmatched constraints in $sdc match nothing"
   }
+
+  # Time the scan paths as well
+  # The functional constraints hold scan_en at 0. The flow times the shift paths at the functional clock too, so
+  # that they get hold repair, and leaves the static scan enable out of setup.
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Open a stage's database with its constraints

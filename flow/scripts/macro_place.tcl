@@ -115,6 +115,11 @@ if { [info exists ::env(PARTITION_MASTER)] } {
   # Their pins are on the LEF's west edge, so MY turns them toward the spine. place_macro lifts a macro onto the
   # tracks of its M4 pins, so a column at the top edge starts one track lower.
   set track [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer M4] getPitch]]
+
+  # Leave six M4 tracks between stacked memories
+  # A memory's lowest pin lies 48 nm above its edge, so a wire into it abutting the memory below breaks the M4
+  # spacing to that memory's obstruction.
+  set gap [expr { 6 * $track }]
   set x $core_left
   foreach pattern $::env(MACRO_COLUMNS) align $::env(MACRO_COLUMN_ALIGN) {
     set column [blocks_matching $pattern]
@@ -125,7 +130,7 @@ if { [info exists ::env(PARTITION_MASTER)] } {
       }
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
       if { $align == "bottom" } {
-        set y [expr { $y + [height_of $inst] }]
+        set y [expr { $y + [height_of $inst] + $gap }]
       }
     }
     set x [expr { ceil(($x + [width_of [lindex $column 0]] + $channel) / $site_width) * $site_width }]

@@ -1,0 +1,5 @@
+# Clock report case
+
+create_clock -name clk -period 943 [get_ports clk]
+set_input_delay -clock clk 0 [get_ports {enable scan_en data_in}]
+set_output_delay -clock clk 0 [get_ports data_out]

@@ -1,0 +1,2 @@
+This is not a netlist.
+wau_top final
