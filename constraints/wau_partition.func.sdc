@@ -5,6 +5,10 @@ create_clock -name clk -period 943 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Hold the scan chains off
+# Functional mode is defined by scan_en at 0, which selects the functional input of every scan flip-flop.
+set_case_analysis 0 [get_ports scan_en]
+
 # Derates
 # The memories have only a typical view, so they get twice the derate of the cells.
 set_timing_derate -early 0.95 -cell_delay

@@ -8,6 +8,10 @@ create_clock -name cfg_clk -period 1886 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Hold the scan chains off
+# Functional mode is defined by scan_en at 0, which selects the functional input of every scan flip-flop.
+set_case_analysis 0 [get_ports scan_en]
+
 # Derates
 # The bitmap memory has only a typical view, so it gets twice the derate of the cells.
 set_timing_derate -early 0.95 -cell_delay
@@ -71,8 +75,9 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # Resets
 # rst_n and cfg_rst_n are asynchronous at the pins and each enters a two-stage synchronizer. The input delays
 # only name the clock that samples each reset, and the bound of one core clock period from the pin takes the
-# place of a budget, with no hold check.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$config_outside 0 [get_ports cfg_rst_n]
+# place of a budget, with no hold check. The delays count from the clock edge, not from the registers' mean
+# arrival, because the bound ignores clock latency.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
