@@ -29,7 +29,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 # the crossbar registers also the eight-way bank select. Inside is the wire from the spine edge to a port
 # register, which may sit beside the macro columns 100 um away. Inputs get 377 ps (40%) outside and outputs
 # 472 ps (50%), leaving 536 ps and 441 ps inside. scan_en comes from the south edge of the top, where its own
-# budget is 189 ps and about 300 um of wire follow, so it gets 472 ps outside, as do the scan inputs.
+# budget is 189 ps and about 300 um of wire follow, so it gets 472 ps outside, as do the scan inputs and
+# outputs, which meet lockup latches in the spine.
 # Hold budgets are 0, which assumes a spine register clocked at the partition's mean clock arrival.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -60,8 +61,5 @@ set_input_delay {*}$outside -min 0 $control_inputs
 # Scan ports
 set_input_delay {*}$outside -max 472 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-
-# Each scan output comes from a lockup latch that opens on the falling edge, so it changes half a period late.
-# Only a scan flip-flop of the spine takes it, and only in shift, so no time is kept for it outside.
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 472 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

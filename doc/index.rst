@@ -11,7 +11,8 @@ the window logic, the bitmap and the control.
 
 Read :doc:`spec` for the function, the arithmetic and the implementation,
 :doc:`interface` for what you see at the ports and registers, and
-:doc:`integration` when you place the block on a chip. :doc:`design_review`
+:doc:`integration` when you place the block on a chip, and :doc:`implementation`
+for how the layout is built and signed off. :doc:`design_review`
 lists the faults found in the plan and what covers each.
 
 .. toctree::
@@ -20,5 +21,6 @@ lists the faults found in the plan and what covers each.
    spec
    interface
    integration
+   implementation
    design_review
    model

@@ -478,9 +478,12 @@ the macro columns 100 um away.
      - 472 ps
      - 441 ps
 
-The scan ports pass the top unregistered from its south edge, so they get
-the larger outside share. The hold budgets are 0, which assumes that the
-spine register is clocked at the partition's mean clock arrival.
+``scan_en`` passes the top unregistered from its south edge, so it gets the
+larger outside share, and the scan inputs and outputs, which meet lockup
+latches in the spine, get the same. In functional mode ``scan_en`` is held
+at 0, so the scan paths are timed in shift only. The hold budgets are 0,
+which assumes that the spine register is clocked at the partition's mean
+clock arrival.
 
 
 Resets
@@ -590,13 +593,47 @@ Scan
 ----
 
 The design is full scan. Each partition has 2 chains and the top has 8.
-Top chain 2p+c passes through chain c of partition p, and the spine's own
-flops are stitched into the same eight chains after synthesis. ``scan_out``
-is tied low in the RTL until the chains are stitched.
+Top chain 2p+c passes through chain c of partition p, with spine flops
+stitched ahead of it and behind it. ``scan_out`` is tied low in the RTL, and
+the chains are stitched in the layout after global placement.
+
+Every flip-flop but the synchronizers' first stages is a scan flop
+(``SDFHx1`` to ``SDFHx3``, the same size and threshold voltage as the
+``DFFHQNx`` cell it replaces). The scan flop has only an inverting output, so
+the data inverts at every flop of a chain. A first stage stays out of the
+chains, because its output must feed its second stage and nothing else.
+``scan_en`` drives the scan enable of every scan flop and the test enable of
+every clock gate, so that all gates are open in shift.
+
+Within a chain the flops are ordered by clock gate and then along a
+serpentine, so that neighbours share a branch of the clock tree. A lockup
+latch (``DLLx1``, open while its clock is low) holds the chain for half a
+period wherever it crosses a level or a clock: ahead of and behind each
+partition chain at the top, and ahead of the configuration registers that
+end each top chain. The latches are clocked by the top's ``clk``, whose tree
+is balanced against the partitions' insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chain
+     - Flops
+     - Order
+   * - partition chain 0 and 1
+     - 2,024 each
+     - ``scan_in[c]``, flops, ``scan_out[c]``
+   * - top chain i
+     - about 870 of the spine and 2,024 of a partition
+     - ``scan_in[i]``, spine flops, lockup latch, partition chain, lockup
+       latch, spine flops, lockup latch, configuration flops,
+       ``scan_out[i]``
 
 ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered at the
 partition port. A register on ``scan_en`` would itself be a scan flop, and the
 first 0 shifted through it would take the partition out of shift.
+``scripts/scan_shift.sh`` shifts a pattern through every chain of a level's
+final netlist and checks each chain's length, polarity and source.
 
 
 Floorplan

@@ -22,11 +22,6 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches hold each scan chain for half a period where it crosses a level or a clock"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -54,7 +49,7 @@ input_ns = [0.0, 0.472]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.472]
 
 [[timing.port]]
 name = ["scan_in*"]

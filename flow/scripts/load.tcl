@@ -46,11 +46,16 @@ proc read_constraints { sdc } {
     error "$unmatched constraints in $sdc match nothing"
   }
 
-  # Time the scan paths as well
+  # Time the scan paths for hold as well
   # The functional constraints hold scan_en at 0. The flow times the shift paths at the functional clock too, so
-  # that they get hold repair, and leaves the static scan enable out of setup.
+  # that they get hold repair. Their setup belongs to the 10 ns shift clock, so it is left out here, as is the
+  # setup of the static scan enable.
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+  set scan_inputs [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet scan_lockup_*/D]]
+  if { [llength $scan_inputs] } {
+    set_false_path -setup -to $scan_inputs
+  }
 }
 
 # Open a stage's database with its constraints

@@ -241,9 +241,10 @@ proc stitch { flops source } {
 }
 
 # Stitch the chains of a level by placement and write their description
-# A partition gets two chains, each ending in a lockup latch on its root clock for the crossing into the top.
-# The top gets one chain for each partition chain: spine flip-flops, a lockup latch, the partition chain, more
-# spine flip-flops, and last the configuration registers behind a second lockup latch.
+# A partition gets two chains. The top gets one chain for each partition chain: spine flip-flops, a lockup latch,
+# the partition chain, a lockup latch, more spine flip-flops, and last the configuration registers behind a
+# third lockup latch. Each latch is clocked by the top's clk, whose tree is balanced against the partitions'
+# insertion, so it holds the chain for half a period at each crossing of a level or a clock.
 proc scan_stitch { description } {
   set block [ord::get_db_block]
   set band 10.8
@@ -275,10 +276,9 @@ proc scan_stitch { description } {
       set port_out [$block findBTerm scan_out\[$c\]]
       set source [first_source $port_in]
       set last [stitch $group $source]
-      set latch [lockup_latch scan_lockup_$c $last $clock_net [lindex $group end]]
-      drive_port $port_out [$latch findITerm Q]
+      drive_port $port_out $last
       lappend chains [dict create scan_in [$port_in getName] scan_out [$port_out getName] \
-        flops [llength $group] inversions [llength $group] segments [list [names_of $group] [$latch getName]]]
+        flops [llength $group] inversions [llength $group] segments [list [names_of $group]]]
     }
   } else {
     # Split the spine's flip-flops by quarter, so that each chain stays near its partition
@@ -348,12 +348,13 @@ proc scan_stitch { description } {
       set entry [lockup_latch scan_lockup_entry_$i $last $clock_net [lindex $ahead end]]
       join_pins [$entry findITerm Q] $partition_in
 
-      # Partition chain, then the spine behind it
+      # Partition chain, a lockup latch, then the spine behind it
       $partition_out disconnect
-      set last [stitch $behind $partition_out]
+      set exit [lockup_latch scan_lockup_exit_$i $partition_out $clock_net [lindex $behind 0]]
+      set last [stitch $behind [$exit findITerm Q]]
 
       # Configuration registers behind a lockup latch
-      set segments [list [names_of $ahead] [$entry getName] "[$partition getName]/[$partition_in getMTerm]" [names_of $behind]]
+      set segments [list [names_of $ahead] [$entry getName] [$partition getName] [$exit getName] [names_of $behind]]
       if { [llength $config] } {
         set cross [lockup_latch scan_lockup_config_$i $last $clock_net [lindex $behind end]]
         set last [stitch $config [$cross findITerm Q]]

@@ -17,6 +17,7 @@ export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/wau_top.shift.sdc
 export PARTITION_MASTER = wau_partition
 export SYNTH_BLACKBOXES = wau_partition
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PARTITION_DIR)/wau_partition.lef
+export ADDITIONAL_GDS = $(PARTITION_DIR)/final.gds
 # The partition's memory is listed too, because slang still resolves the modules inside a black box.
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
@@ -40,7 +41,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_DIR)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_DIR)/wau_partition_typical.lib
 
 # Floorplan
-export SPINE_WIDTH = 60
+export SPINE_WIDTH = 80
 export PARTITION_CHANNEL = 10
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 1.08

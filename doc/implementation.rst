@@ -1,0 +1,142 @@
+Implementation
+==============
+
+Both levels are built by the project's own stage scripts under ``flow/scripts``, run through the flow's
+Makefile with one configuration for each level (``flow/wau_partition/config.mk`` and
+``flow/wau_top/config.mk``). The partition is built first. Its routed database gives the layout abstract and
+one timing view for each corner, which the top reads as a hard macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - What it does
+   * - synthesis
+     - Yosys with slang, LVT and RVT cells, clock gates inferred on register enables
+       (``ICGx1_ASAP7_75t_R``), the partition kept as a black box at the top
+   * - floorplan
+     - die and core from the cell and macro area, every ``DFFHQNx`` swapped for its scan twin
+   * - macro placement
+     - memory columns with their pin channels in the partition; partitions around the spine and the
+       bitmap memory in the spine at the top
+   * - power grid
+     - M1 and M2 rails, M5 and M6 straps; at the top also M7, M8 and M9
+   * - pin placement
+     - ports in groups along the spine edge of the partition and the north and south edges of the spine
+   * - global placement
+     - timing and routability driven, then scan stitching and the scan enable tree
+   * - detailed placement
+     - legalization and setup repair
+   * - clock tree
+     - the tree, memories hung on it, the configuration clock balanced, setup and hold repair
+   * - global route
+     - routing guides and repair with global-route parasitics
+   * - detailed route
+     - routing, filler cells
+   * - finish
+     - final database, DEF and netlist; the GDS is streamed with the kit's cell layouts
+
+``make LEVEL-STAGE`` runs a level up to a stage, and each stage starts from the saved database of the one
+before. A stage runs again only when the content of its inputs changes. ``make`` builds both levels to GDS, and
+``make signoff`` runs the sign-off command on both levels and then the project's own checks.
+
+Scan
+----
+
+The scan flops replace the plain flops at the floorplan stage, so that placement sees their size. They are
+stitched after global placement, in the order described in :doc:`spec` under Scan, and each chain is written to
+``build/LEVEL/scan_chains.json`` for the shift simulation. ASAP7 has no working scan replacement in the
+flow, so ``flow/scripts/scan.tcl`` edits the database directly and keeps every register's instance name.
+
+Placement would buffer the scan enable, which has over 4,000 loads in a partition and about 7,000 at the top,
+as one chain more than 1 ns deep. The scan nets are therefore kept out of placement's timing and buffering,
+and the enable gets its own tree of clustered buffers once the flops are placed (``runs/scan_enable_tree.rst``).
+
+The functional constraints hold ``scan_en`` at 0. The flow reads them with ``scan_en`` free and the setup of
+the scan inputs left out, so that the shift paths get hold repair at the functional clock, while their setup
+is judged in ``shift`` mode at 10 ns.
+
+Clock trees
+-----------
+
+The trees are built from this plan rather than the tool's defaults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Setting
+   * - buffers
+     - ``BUFx12f_ASAP7_75t_L`` at the root, ``BUFx4``, ``BUFx8`` and ``BUFx12f`` (LVT) below it
+   * - leaf clusters
+     - 12 sinks within 30 um in the partition, 20 within 40 um at the top
+   * - layers
+     - M4 and above, wires estimated with the M5 resistance and capacitance
+   * - memories
+     - taken off the clock before the tree is built, then clocked through a buffer of their own from the net
+       above their nearest leaf
+   * - configuration clock
+     - a chain of root buffers brings its registers to the core clock's mean latency
+
+In the partition the tree starts at the clock pin near the middle of the spine edge and branches behind the
+two root gates. The memories are taken off the clock first, because the tree builder would otherwise give
+them a shallow tree of their own and clock them well ahead of the registers. At the top the partitions' clock
+pins are sinks whose insertion delay the tree builder takes from the partition's timing view, so the spine's
+registers are delayed to meet the registers inside the partitions. ``cfg_clk`` is then delayed to the same mean
+latency, because CONTROL, SCALE and STATUS cross between the two clocks without synchronizers.
+
+``scripts/clock_report.sh`` reports the insertion delay and skew of each clock at each level and corner.
+
+Power grid and bumps
+--------------------
+
+The partition has M1 and M2 rails, M5 straps and M6 straps, and carries its supply pins on M6. The top adds
+M7 straps, which join the partitions' M6 pins through a macro grid, and a mesh of 1.6 um straps on M8 and M9
+at a 20 um pitch. The via arrays between M6 and M7 and between M8 and M9 are spaced by ``-cut_pitch`` to keep
+the kit's via spacing rules.
+
+The top's drop analysis is fed at supply bumps, not over all straps. Each rail has bumps on a 40 um pitch, and
+the two rails' bumps are offset by half a pitch in both directions. A bump is a 16 um pad over one M9 strap of
+its rail, fed at five points along the strap. ``scripts/power_sources.tcl`` writes these points from the
+top's grid into ``signoff/wau_top.power.toml``.
+
+Sign-off
+--------
+
+The ``signoff`` command is the project's sign-off, and only its ``SIGNOFF PASS`` verdict signs a level off.
+Run the partition first, then the top::
+
+    signoff run signoff/wau_partition.toml
+    signoff run signoff/wau_top.toml
+
+Each run writes ``build/signoff/LEVEL/report.json`` and each tool's log. What is not met yet stands in
+``signoff/pending``, one row each, with its figure. The project's own checks cover what the command does not
+measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Script
+     - Measures
+   * - ``scripts/scan_shift.sh LEVEL``
+     - shifts a pattern through every chain of a level's final netlist
+   * - ``scripts/flat_timing.sh``
+     - flat timing of both levels with each level's extracted parasitics, at SS and FF
+   * - ``scripts/clock_report.sh``
+     - insertion delay and skew of each clock
+   * - ``scripts/measure_latency.py``
+     - the bank read-latency bound and one-cycle arbitration, from the RTL assertions in the workload run
+   * - ``scripts/idle_power.py``
+     - idle standard-cell power against full load, from the workload run's activity
+   * - ``scripts/slvt_share.py``
+     - the SLVT share of the standard cells at a level
+   * - ``scripts/measure_floorplan.sh``
+     - partition utilization, channels, pins, layers and scan chains of a database
+   * - ``scripts/xcheck.sh``
+     - four-state simulation after reset, with no control output unknown
+
+Each script has a ``--selftest`` mode that runs it on bad inputs kept in ``tests/cases`` and passes only if
+they fail.
