@@ -130,8 +130,8 @@ check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 # so a level that its pending list leaves open fails here too.
 OWN_CHECKS := \
   "xcheck bash scripts/xcheck.sh" \
-  "scan_shift-wau_partition bash scripts/scan_shift.sh wau_partition" \
-  "scan_shift-wau_top bash scripts/scan_shift.sh wau_top" \
+  "scan_shift-wau_partition bash scripts/scan_shift.sh wau_partition build/wau_partition/final.odb" \
+  "scan_shift-wau_top bash scripts/scan_shift.sh wau_top build/wau_top/final.odb build/wau_partition/final.odb" \
   "flat_timing bash scripts/flat_timing.sh" \
   "latency python3 scripts/measure_latency.py" \
   "slvt_share python3 scripts/slvt_share.py" \

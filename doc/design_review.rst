@@ -8,8 +8,9 @@ to C4 are further cases found while the interfaces were fixed from the plan.
 
 The table gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are selected with the
-``+test`` plusarg of the top-level testbench. Coverage marked *planned* does
-not exist yet.
+``+test`` plusarg of the top-level testbench. The sign-off ``gatesim`` check
+runs every bench run on the synthesized and the final netlist of a level,
+from three random starts and from all ones.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,7 @@ not exist yet.
      - ``+test=reset`` at the minimum length
        from a random state, with an access in the first cycle allowed.
        Four-state Icarus run, ``scripts/xcheck.sh``.
-       Sign-off netlist simulation from random starts (not run yet).
+       Sign-off ``gatesim`` on the final netlists, from random starts.
    * - R2
      - An idle slice with its gate shut is sent a query. The enable reaches
        the gate through its port register and latch one edge after the
@@ -45,7 +46,7 @@ not exist yet.
        A busy flag in the partition holds the slice gate open until the last
        result has left.
      - ``+test=idle``, one query to each slice after reset and after a
-       long idle, on RTL (netlist runs not made yet). Assertions in
+       long idle, on RTL and in the sign-off ``gatesim`` runs. Assertions in
        ``wau_gate_control`` and ``wau_partition`` that no transfer meets a
        shut gate.
    * - R3
@@ -89,7 +90,7 @@ not exist yet.
      - The memory behaviour relied on is stated, and the project's own models
        with the LEF pins stand behind the wrappers.
      - ``+test=empty`` and ``+test=workload`` with three
-       or more tiles, on RTL (netlist runs not made yet), and a bitmap read of zero after the
+       or more tiles, on RTL and in the sign-off ``gatesim`` runs, and a bitmap read of zero after the
        clear that follows a full tile. Sign-off ``macros`` check of
        LEF, Liberty and model pins.
    * - R7
@@ -119,8 +120,9 @@ not exist yet.
      - Three columns, each followed by a pin channel, counted in the
        outline.
      - Scripted macro placement in the partition flow
-       (``flow/scripts/macro_place.tcl``), the CI floorplan check (planned)
-       and the sign-off ``macros`` check.
+       (``flow/scripts/macro_place.tcl``), the CI floorplan check
+       (``make check-floorplan-wau_partition``) and the sign-off ``macros``
+       check.
    * - R10
      - Adding a macro power figure in the limits to the Liberty's own power
        counts every 256x128 at 6 mW instead of 3 mW.
@@ -136,8 +138,9 @@ not exist yet.
      - moderate
      - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are exempt from the
        port register rule.
-     - Scan shift simulation through every chain with an alternating
-       pattern (planned, not built yet).
+     - Scan shift simulation through every chain of the final netlist with an
+       alternating pattern (``scripts/scan_shift.sh``), which fails on a
+       broken or swapped chain in its self-test.
    * - R12
      - At dilation 1 the row from x = 1 to 8 puts x = 1 and x = 8 in bank 1,
        and at dilation 2 the row from 2 to 16 puts 2 and 16 in bank 2. No map
@@ -156,7 +159,7 @@ not exist yet.
        alone move the count by half. The planned sizes stay the
        specification's, ``LANES`` is set against them at the first
        synthesis, and the outline goal added at RTL freeze holds the area.
-     - Cell count of every synthesis, recorded in ``runs/`` (planned).
+     - Cell count of every synthesis, recorded in ``runs/runs.md``.
        Sign-off ``size`` check.
    * - C1
      - A slice's last result leaves the partition, the drain takes it and

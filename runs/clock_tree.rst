@@ -1,0 +1,42 @@
+Clock trees
+===========
+
+Partition
+---------
+
+Run 15 built the partition's tree with the memories taken off the clock and hung afterwards on the leaf net
+driven nearest to each memory's clock pin. Hold repair then ran out of buffers::
+
+    [INFO RSZ-0046] Found 2108 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 8171 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The tree's own report showed why. A leaf buffer (``BUFx8``) already drives 20 registers, and with a memory's
+clock pin and its wire added, the memories were clocked at 604 ps against 170 to 400 ps for the registers
+(slow corner, placement parasitics). Every memory input then needed about 250 ps of hold delay. A probe that
+left the memories on their gate's output net instead gave the bank gate 132 fF to drive and a slew of 1,093 ps.
+
+Since run 16 each memory gets a ``BUFx8`` of its own at its clock pin, driven from the net above its nearest
+leaf. The registers' latencies after the tree, slow corner, placement parasitics:
+
+=======  ===============================  ==========================  ===================
+Run      Memory clock                     Register latency (ps)       Hold buffers
+=======  ===============================  ==========================  ===================
+15       leaf net                         170 to 432                  8,171, stopped
+16       own buffer from the net above    357 to 432 (mean 385)       3,278
+=======  ===============================  ==========================  ===================
+
+Run 16's sign-off showed 8 register clock pins with a slew of 66.7 ps at the typical corner, above the 60 ps
+limit, behind a clock gate of the normalizer whose leaves held 20 sinks. Run 18 uses leaf clusters of 12
+sinks within 30 um.
+
+Top
+---
+
+The top's tree takes the partitions' insertion delay from their timing views (``min_clock_tree_path`` and
+``max_clock_tree_path``, 228 and 326 ps at the slow corner for run 18), so the builder adds a chain of root
+buffers ahead of the spine's registers to meet the registers inside the partitions. In the trial on run 15's
+views the core clock's registers came out at about 750 ps while ``cfg_clk``'s were at 170 to 308 ps, and
+every path between the two clocks lost up to 500 ps. ``flow/scripts/cts.tcl`` now delays ``cfg_clk``'s root by
+the tree's own buffer until its registers' mean latency is within 10 ps of ``clk``'s (24 buffers in run 22:
+675.2 ps against 678.9 ps).

@@ -1,8 +1,10 @@
 # Runs
 
-Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the SDC's uncertainty, after placement
-with estimated wires and ideal clocks. Hold is before the clock tree, so its misses (at the memory pins) are
-expected. No run has been routed yet, so overflow and DRC are not available. Area is the design area that
+Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the SDC's uncertainty. Runs 1 to 13 stop
+after placement, with estimated wires and ideal clocks, so their hold misses (at the memory pins) are expected.
+From run 14 the figures are the flow's own at the last stage reached, with propagated clocks after the tree;
+hold is the worst over the slow and fast corners that the flow loads. Overflow is the global router's total,
+and DRC is the detailed router's marker count. Area is the design area that
 OpenROAD reports (for the top, the partitions as macros included). Cells are the placed standard cells without
 taps, except where marked.
 
@@ -21,3 +23,26 @@ taps, except where marked.
 | 11 | wau_top | 27,959 | detail_place | +2.1 (-52.4 at global_place) | 0.0 | -15.5 | not routed | not routed | 90,667 | 30,291 | long_paths.rst |
 | 12 | wau_partition | 35,094 | detail_place (as `make ci-flow`, then detailed placement) | +17.2 | 0.0 | -17.0 | not routed | not routed | 11,736 | 35,944 | |
 | 13 | wau_top | 28,059 | detail_place, on the partition of run 12 | +1.6 (-23.8 at global_place) | 0.0 | -15.2 | not routed | not routed | 90,441 | 30,257 | long_paths.rst |
+| 14 | wau_partition | 35,094 | global_place, stopped: the scan enable buffered as one chain of 164 buffers | -1,438.6 | -1,975,541 | -8.7 | | | | | scan_enable_tree.rst |
+| 15 | wau_partition | 35,094 | cts, stopped: hold repair reached its buffer limit (8,171) | -10.4 at global_place | -14.2 at global_place | -13.6 at global_place | | | | | clock_tree.rst |
+| 16 | wau_partition | 35,094 | GDS, whole sign-off | +72.3 routed | 0.0 | -45.6 routed | 0 | 2 | 12,409 | 40,093 | memory_stack_gap.rst, clock_tree.rst |
+| 17 | wau_partition | 35,094 | detail_route, stopped for run 18 | | | | | | | | memory_stack_gap.rst |
+| 18 | wau_partition | 35,094 | GDS, whole sign-off | +68.5 routed | 0.0 | -43.0 routed | 0 | 0 | 12,442 | 40,314 | stage table below |
+| 19 | wau_top | 28,059 | cts, trial on run 15's views, stopped: cfg_clk 500 ps behind clk | -448.7 at cts | -3,544.8 | -5.0 | | | | | clock_tree.rst |
+| 20 | wau_top | 28,059 | global_route, stopped: overflow not cleared after 17 extra iterations (60 um spine) | -46.1 at cts | -105.0 | +6.7 | not cleared | | | | top_spine_width.rst |
+| 21 | wau_top | 28,059 | global_route, trial with an 80 um spine on run 16's views | -3.7 | -6.4 | -8.4 | 0 | | | | top_spine_width.rst |
+
+The routed figures of runs 16 and 18 come from the flow's own extraction. Their hold figure is a scan input
+port path that the flow times against a clock arrival measured before extraction; sign-off, which measures
+after extraction, reads the partition's hold at FF as -4.1 ps (run 18, 3 memory write-data pins). The
+sign-off figures of each run are in ``runs/signoff.csv`` and in the README.
+
+Stage table of run 18 (``scripts/stage_table.py wau_partition``):
+
+| Stage | WNS (ps) | TNS (ps) | Hold WNS (ps) | Overflow | Router violations | Cell area (um2) |
+|---|---|---|---|---|---|---|
+| global placement | -58.3 | -246.8 | -9.2 | - | - | 12063 (56%) |
+| detailed placement | 1.5 | 0.0 | -8.8 | - | - | 12063 (56%) |
+| clock tree | 12.5 | 0.0 | 9.1 | - | - | 12433 (57%) |
+| global route | -0.5 | -0.5 | 7.5 | 0 | - | 12442 (57%) |
+| detailed route | 68.5 | 0.0 | -43.0 | - | 0 | 12442 (57%) |
