@@ -660,13 +660,14 @@ centre.
      - 5 of 16.72 x 84 um
      - three columns on the outer edge, pins toward the spine
    * - spine width
-     - 60 um
-     - vertical tracks for the crossbar
+     - 80 um
+     - vertical tracks for the crossbar, widened from 60 um after global
+       routing (``runs/top_spine_width.rst``)
    * - channel
      - 10 um
      - specification's limit of 12 um
    * - die
-     - 294 x 360 um
+     - 326.9 x 377.7 um
      - two partitions, spine or channel, 2 um margin on each side
    * - bitmap macro
      - 8.36 x 28 um
@@ -718,12 +719,14 @@ crossbar is crossed by the bank and slice ports of the two north
 partitions, 2 * (276 + 403 + 512) = 2,382 signals, and by the 276 result
 signals of the south partitions on their way to the drain. In 60 um the
 vertical layers M3, M5 and M7 offer 1,666, 1,250 and 937 tracks, 3,853 in
-all, so the cut is about 70% full before power. The global route of the flow
-confirms the width.
+all, so the cut is about 70% full before power. That left too little for the
+supply straps and the router's derating: the top's global route did not clear
+its overflow at 60 um and cleared it at 80 um, so the spine is 80 um wide.
 
-The die is 2 * 115 + 60 + 4 = 294 um wide and 2 * 173 + 10 + 4 = 360 um
-high. The 10 um channel carries only the top's routes and power, and leaves
-2 um to the specification's limit.
+The die is 326.9 um wide (2 * 121.3 + 80 + 4.3) and 377.7 um high
+(2 * 181.5 + 10.2 + 4.3), with the partition outline that the partition's
+floorplan gives (121.3 x 181.5 um). The channel carries only the top's routes
+and power, and leaves about 2 um to the specification's limit.
 
 Partitions route on M1 to M6 and carry their supply pins on M6. The top
 routes on M1 to M7, with M7 over the partitions, and carries its supply mesh
@@ -738,9 +741,9 @@ because their drops add. A partition may drop 1% from its M6 supply pins to
 its cells, and the top 2% from the bumps to the partition supply pins and
 the spine's cells. At the nominal 0.7 V that is 7 mV and 14 mV.
 
-Supply bumps are planned on a 40 um pitch for each rail, 7 columns by 9 rows
-over the die, so 63 for each rail. The top's drop analysis is fed at these
-points on M9.
+Supply bumps are planned on a 40 um pitch for each rail, 8 columns by 9 rows
+over the die, so 72 for each rail. The top's drop analysis is fed at these
+points on M9 (see :doc:`implementation`).
 
 The memories' power is taken from their Liberty. It gives about 3 mW for
 each 256x128 at full clock, which is the stated assumption, and about
