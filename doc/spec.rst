@@ -724,7 +724,7 @@ supply straps and the router's derating: the top's global route did not clear
 its overflow at 60 um and cleared it at 80 um, so the spine is 80 um wide.
 
 The die is 326.9 um wide (2 * 121.3 + 80 + 4.3) and 377.7 um high
-(2 * 181.5 + 10.2 + 4.3), with the partition outline that the partition's
+(2 * 181.5 + 10.2 + 4.3, the channel measuring 10.15 um between the partitions), with the partition outline that the partition's
 floorplan gives (121.3 x 181.5 um). The channel carries only the top's routes
 and power, and leaves about 2 um to the specification's limit.
 
@@ -771,7 +771,8 @@ The limits that the sign-off command checks stand in
      - Result
    * - core clock
      - 943 ps at SS, 0.63 V, 100 C, 5% OCV, hold also at FF
-     - SS setup met after placement (partition +17.2 ps, top +1.6 ps); no tree or routing yet
+     - partition after routing -0.5 ps setup at SS and -4.1 ps hold at FF
+       (run 18); top not routed yet (see the README)
    * - clock uncertainty
      - 30 ps setup, 8 ps hold
      - in both SDC files, held by ``signoff --early``
@@ -790,13 +791,15 @@ The limits that the sign-off command checks stand in
    * - partition port budgets
      - per partition, flat timing with extracted parasitics across both
        levels at both corners
-     - 377 ps in and 472 ps out in the partition SDC; flat timing not run yet
+     - 377 ps in and 472 ps out in the partition SDC; flat timing not run
+       yet, because the top is not routed
    * - partition utilization
      - 54%
-     - 54.0% in the placed partition, held by ``scripts/check_floorplan.tcl``
+     - 54.0% at the floorplan and 57.4% after routing (run 18), held by
+       ``scripts/check_floorplan.tcl``
    * - channels between partitions
      - at most 12 um
-     - 10.15 um in the placed top
+     - 10.15 um in the placed top (run 22)
    * - bank read latency
      - at most 8 cycles, equal for near and far banks
      - 6 cycles, checked by RTL assertions in every bench run
@@ -809,22 +812,25 @@ The limits that the sign-off command checks stand in
      - 3.115 keys per cycle (77.9%) in the bench's ``+test=workload``
    * - idle standard-cell power
      - at most 15% of full load
-     - not measured yet
+     - 3.6% on the synthesized netlists only (no tree, no parasitics)
    * - SLVT cells
      - at most 28% at each level
-     - 0% in the placed partition, 1 cell at the top; not measured after the tree
+     - 0.80% in the routed partition (run 18), 0.8% in the top after global
+       routing (run 22)
    * - static IR drop
      - at most 3% per rail (1% partition, 2% top)
-     - not measured yet
+     - partition 0.37% (estimate, run 18); top not routed yet
    * - memory power assumption
      - 3 mW per 256x128, 1 mW for the 64x64 at full clock
      - Liberty gives about 3 mW and 5.7 mW (estimates)
    * - modes
      - functional and scan shift at 100 MHz, full scan, clock gating
-     - functional and shift SDC written; scan not inserted yet
+     - functional and shift SDC; full scan with 2 chains per partition and
+       8 at the top, each shifted through in simulation
    * - routing layers
      - partitions M1 to M6, top M7, supply on M8 and M9
-     - set in the flow and held by ``scripts/check_floorplan.tcl``; not routed yet
+     - the partition routes on M2 to M6 (run 18); set in the flow and held
+       by ``scripts/check_floorplan.tcl``
    * - size
      - about 26,000 cells per partition, 17,000 in the spine
-     - 35,094 and 28,059 at synthesis (LANES 16)
+     - 35,089 and 28,054 at synthesis (LANES 16)

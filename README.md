@@ -9,34 +9,39 @@ five 256x128 memories), hardened once and placed four times around the spine, an
 logic is the spine (input stations, scatter, window generator, mask unit, bitmap memory, issuers, bank arbiters,
 crossbar, result drain and the AXI4-Lite registers).
 
-![The top after detailed placement: four partitions around the spine](runs/wau_top_placed.png)
+![The partition after detailed routing (run 18)](runs/wau_partition_routed.png)
 
-**Status: not signed off.** Both levels are synthesized at full size and placed on their floorplans. Clock
-trees, scan insertion, routing, GDS and whole sign-off runs have not been made yet. The open items are listed in
-`signoff/pending` and in the table below.
+**Status: not signed off.** The partition is built to GDS with scan, clock trees and detailed routing, and has
+a whole sign-off run: 25 checks pass, and slack and clocks miss by 0.5 to 4.1 ps and 0.2 ps. The top is built
+with scan and its clock tree through global routing with no overflow; its detailed route had not finished when
+this was written, so it has no GDS and no layout sign-off yet, while its function checks (lock, design, bench,
+coverage, mutants, size, goals) pass. The open items, each with its figure, are listed in
+`signoff/pending` and in the table below. The RTL is frozen at commit 8e141ea (`runs/rtl_freeze.rst`).
 
 ## Targets
 
-Figures come from the runs named in the last column, on the commit that holds this README unless a commit is
-named. Slacks are after detailed placement with ideal clocks and estimated wires, at the slow corner (SS, 0.63 V,
-100 C) with 5% derates and the SDC's uncertainty. Figures that rest on the memories' typical-only or abstract
-models are estimates.
+Figures come from the runs named in the last column (`runs/runs.md`), on the commit that holds this README.
+Timing is sign-off's, on the extracted layout at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates
+and the SDC's uncertainty. Figures that rest on the memories' typical-only or abstract models are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, WNS >= 0 | partition +17.2 ps, top +1.6 ps after detailed placement (no tree, no routing) | runs/runs.md, runs 12 and 13 |
-| Hold at SS and FF | >= 0 | -17.0 ps partition, -15.2 ps top at SS before the tree and hold repair; FF not timed yet | runs/runs.md, runs 12 and 13 |
-| Sustained rate | >= 75% of peak (3.0 keys per cycle at 16 lanes) | 3.115 keys per cycle, 77.9% (bench `+test=workload`, RTL); model 3.09 | bench run, doc/model.rst |
-| Read latency | <= 8 cycles, equal for near and far banks | 6 cycles by construction, checked by RTL assertions in every bench run | rtl/wau_top.sv assertions |
-| Bank arbitration | one cycle, round robin | checked by RTL assertions in every bench run | rtl/wau_bank_arbiter.sv |
-| Partition cells | about 26,000 (ceiling 78,000) | 35,094 at synthesis (LANES 16) | runs/runs.md, run 12 |
-| Spine cells | about 17,000 (ceiling 51,000) | 28,059 at synthesis | runs/runs.md, run 13 |
-| Partition utilization | 54% | 54% set by the floorplan, checked by scripts/check_floorplan.tcl | runs/runs.md |
-| Channels between partitions | <= 12 um | 10.15 um | runs/runs.md, run 13, check-floorplan |
-| SLVT share | <= 28% at each level | 0% partition, 1 cell top after placement (LVT and RVT mapping); after the tree not measured | runs/slvt_share.rst, runs 12 and 13 |
-| Idle standard-cell power | <= 15% of full load | not measured yet | |
-| Static IR drop | <= 3% (1% partition, 2% top) | not measured yet | |
-| Flat timing at SS and FF | closes | not run yet | |
+| Core clock, setup at SS | 943 ps, WNS >= 0 | partition -0.5 ps on 1 of 8,757 endpoints; top not routed yet (-10.8 ps at global route, flow estimate) | partition run 18 sign-off; top run 22 |
+| Hold at FF | >= 0 | partition -4.1 ps on 3 memory write-data pins (estimate); top not routed yet | same |
+| Shift mode | 10 ns, hold included | partition setup +4.64 ns, hold -4.1 ps on the same pins as in func; top not routed yet | same |
+| Flat timing at SS and FF | closes across both levels | not run: the top is not routed; development runs of the script on placed netlists only | `scripts/flat_timing.sh` |
+| Sustained rate | >= 75% of peak (3.0 keys per cycle at 16 lanes) | 3.115 keys per cycle, 77.9% (bench `+test=workload`) | sign-off bench |
+| Read latency | <= 8 cycles, equal for near and far banks | 6 cycles; the latency assertions were evaluated on all 12,883 cycles after reset | `scripts/measure_latency.py` |
+| Bank arbitration | one cycle, round robin | the arbiter assertions ran in all 8 arbiters, with 7,028 request-cycles waiting | `scripts/measure_latency.py` |
+| Coverage | 90% of lines and branches | top 100% and 100%, partition 98.9% and 99.1% | sign-off coverage, in CI |
+| Partition cells | about 26,000 (ceiling 78,000) | 35,089 at synthesis, 40,314 placed (LANES 16) | run 18 |
+| Spine cells | about 17,000 (ceiling 51,000) | 28,054 at synthesis, 39,417 after global route | run 22 |
+| Partition utilization | 54% | 54.0% at the floorplan, 57.4% after routing | `scripts/measure_floorplan.sh`, run 18 |
+| Channels between partitions | <= 12 um | 10.15 um, no cells in them | run 22, `scripts/measure_floorplan.sh` |
+| SLVT share | <= 28% at each level | partition 0.80% (run 18), top 0.8% after global route (run 22) | `scripts/slvt_share.py` |
+| Idle standard-cell power | <= 15% of full load | not measured on final netlists; 3.6% on the synthesized netlists (no tree, no parasitics) | `scripts/idle_power.py` |
+| Static IR drop | <= 1% partition, 2% top | partition 0.37% (2.6 mV, estimate, run 18); top not routed yet | sign-off ir |
+| Clock slew at TT | <= 60 ps | partition 60.2 ps on 3 of 4,048 pins (run 18); top not routed yet | sign-off clocks |
 
 ## Using the repository
 
@@ -46,15 +51,17 @@ Python 3 with NumPy. Make `build/` a link to a folder outside the checkout befor
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI: model self-test, unit benches, four-state reset check, `signoff --only lock,design,bench,mutants`, the partition flow through global placement, the floorplan check and `signoff --early` at both levels; ends with `N passed, N failed`; about 27 minutes on 15 cores, most of it the mutants |
+| `bash .ci/run` | the CI: model self-test, unit benches, four-state reset check, the own checks' self-tests, `signoff --only lock,design,bench,coverage,mutants` at the top and `lock,design,coverage` at the partition, the partition flow through placement, the floorplan check and `signoff --early` at both levels; ends with `N passed, N failed` |
 | `bash scripts/bench.sh` | the top-level testbench, every run |
 | `bash tests/unit/run.sh` | the unit benches |
 | `bash scripts/xcheck.sh` | the four-state Icarus run after reset |
 | `python3 model/wau_model.py selftest`, `rate` | the reference model's checks and its rate run |
-| `make wau_partition-detail_place`, `make wau_top-detail_place` | the flow, stage by stage, each saving a database under `build/LEVEL/` |
+| `make`, `make LEVEL-STAGE` | the flow to GDS, or to a stage (`floorplan` to `detail_route`, `finish`, `gds`), each stage saving a database under `build/LEVEL/` |
 | `make check-floorplan` | holds the placed databases and the flow settings to the floorplan targets |
 | `signoff run signoff/wau_partition.toml`, then `signoff/wau_top.toml` | sign-off of each level; only SIGNOFF PASS is signed off |
+| `make signoff` | both sign-off runs, then the project's own checks, one summary line each |
 
 The documents are in `doc/`: the specification (`spec.rst`), the interface (`interface.rst`), integration notes
-(`integration.rst`), the design review table (`design_review.rst`) and the reference model (`model.rst`). The
+(`integration.rst`), how the layout is built and signed off (`implementation.rst`), the design review table
+(`design_review.rst`) and the reference model (`model.rst`). The
 runs and their records are in `runs/`.

@@ -31,6 +31,7 @@ taps, except where marked.
 | 19 | wau_top | 28,059 | cts, trial on run 15's views, stopped: cfg_clk 500 ps behind clk | -448.7 at cts | -3,544.8 | -5.0 | | | | | clock_tree.rst |
 | 20 | wau_top | 28,059 | global_route, stopped: overflow not cleared after 17 extra iterations (60 um spine) | -46.1 at cts | -105.0 | +6.7 | not cleared | | | | top_spine_width.rst |
 | 21 | wau_top | 28,059 | global_route, trial with an 80 um spine on run 16's views | -3.7 | -6.4 | -8.4 | 0 | | | | top_spine_width.rst |
+| 22 | wau_top | 28,054 | detail_route, still running when this table was written (23,426 markers after the first iteration, which took 17 minutes; the second ran over 30) | -10.8 at global_route | -82.8 | -12.9 | 0 | | 94,082 with the partitions | 39,417 | stage table below |
 
 The routed figures of runs 16 and 18 come from the flow's own extraction. Their hold figure is a scan input
 port path that the flow times against a clock arrival measured before extraction; sign-off, which measures
@@ -46,3 +47,15 @@ Stage table of run 18 (``scripts/stage_table.py wau_partition``):
 | clock tree | 12.5 | 0.0 | 9.1 | - | - | 12433 (57%) |
 | global route | -0.5 | -0.5 | 7.5 | 0 | - | 12442 (57%) |
 | detailed route | 68.5 | 0.0 | -43.0 | - | 0 | 12442 (57%) |
+
+Stage table of run 22 (``scripts/stage_table.py wau_top``), on the partition views of run 18 with an 80 um
+spine. The tree brings the spine's registers to the partitions' insertion (clk registers at 679 ps mean at SS,
+``cfg_clk`` delayed by 24 buffers to 675 ps). The global-route figures are before detailed routing, which had
+not finished when this table was written, so the top has no final database and no layout sign-off yet.
+
+| Stage | WNS (ps) | TNS (ps) | Hold WNS (ps) | Overflow | Router violations | Cell area (um2) |
+|---|---|---|---|---|---|---|
+| global placement | -53.8 | -58.3 | -36.4 | - | - | 93206 (77%) |
+| detailed placement | 2.5 | 0.0 | -36.5 | - | - | 93206 (77%) |
+| clock tree | 6.4 | 0.0 | 7.6 | - | - | 94017 (78%) |
+| global route | -10.8 | -82.8 | -12.9 | 0 | - | 94082 (78%) |
