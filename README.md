@@ -10,6 +10,7 @@ logic is the spine (input stations, scatter, window generator, mask unit, bitmap
 crossbar, result drain and the AXI4-Lite registers).
 
 ![The partition after detailed routing (run 18)](runs/wau_partition_routed.png)
+![The top after its clock tree, with the 80 um spine (run 22)](runs/wau_top_cts.png)
 
 **Status: not signed off.** The partition is built to GDS with scan, clock trees and detailed routing, and has
 a whole sign-off run: 25 checks pass, and slack and clocks miss by 0.5 to 4.1 ps and 0.2 ps. The top is built
