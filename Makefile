@@ -70,6 +70,25 @@ $(BUILD)/$(1)/$(3): $(BUILD)/$(1)/$(2).hash
 $(1)-$(2): $(BUILD)/$(1)/$(3)
 endef
 
+# Timing ECO on the routed database: a session that plans threshold-voltage swaps with extracted parasitics,
+# then one that applies them to the routed database, which extraction would have stripped of the router's patches
+define eco_rules
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_2_route.odb flow/scripts/eco_plan.tcl flow/scripts/eco_apply.tcl \
+  $(STAGE_SCRIPTS) $(LEVEL_INPUTS.$(1)) FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/5_2_route.odb flow/scripts/eco_plan.tcl flow/scripts/eco_apply.tcl \
+	  $(STAGE_SCRIPTS) $(LEVEL_INPUTS.$(1)))
+
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.hash
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_plan.tcl RUN_LOG_NAME_STEM=5_3_eco_plan
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_3_eco
+	mkdir -p $(BUILD)/$(1)/logs
+	cp $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/5_3_eco_plan.log $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/5_3_eco.log \
+	  $(BUILD)/$(1)/logs/
+
+.PHONY: $(1)-eco
+$(1)-eco: $(BUILD)/$(1)/5_3_eco.odb
+endef
+
 define level_rules
 $(call synth_rules,$(1))
 $(call stage_rules,$(1),floorplan,2_1_floorplan.odb,$(BUILD)/$(1)/1_synth.v)
@@ -81,7 +100,8 @@ $(call stage_rules,$(1),detail_place,3_2_detail_place.odb,$(BUILD)/$(1)/3_1_glob
 $(call stage_rules,$(1),cts,4_1_cts.odb,$(BUILD)/$(1)/3_2_detail_place.odb)
 $(call stage_rules,$(1),global_route,5_1_grt.odb,$(BUILD)/$(1)/4_1_cts.odb)
 $(call stage_rules,$(1),detail_route,5_2_route.odb,$(BUILD)/$(1)/5_1_grt.odb)
-$(call stage_rules,$(1),finish,final.odb,$(BUILD)/$(1)/5_2_route.odb)
+$(call eco_rules,$(1))
+$(call stage_rules,$(1),finish,final.odb,$(BUILD)/$(1)/5_3_eco.odb)
 
 # Stream the layout with the cells' and blocks' GDS
 # The kit's memories have no GDS, so their cells stay empty.

@@ -11,6 +11,7 @@ STAGES = [
     ("4_1_cts", "clock tree"),
     ("5_1_grt", "global route"),
     ("5_2_route", "detailed route"),
+    ("5_3_eco", "timing ECO"),
 ]
 
 

@@ -5,8 +5,6 @@ set corner $::env(SESSION_CORNERS)
 read_libraries
 read_db $build_dir/final.odb
 set_flow_environment
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # Read the constraints without their driving cells
 # The timing model would count the driving cell of an input into every arc from it, and the top times its own
@@ -18,6 +16,9 @@ read_constraints $::env(SDC_FILE)
 rename set_driving_cell {}
 rename constraint_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
+
+# Annotate the extracted parasitics after the constraints, whose loads would otherwise be timed without them
+annotate_layout $build_dir/abstract_$corner.spef
 
 # Write the timing model of this corner
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $build_dir/$::env(DESIGN_NAME)_$corner.lib

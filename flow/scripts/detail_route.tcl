@@ -21,7 +21,5 @@ save_stage 5_2_route
 save_picture 5_2_route
 
 # Report with extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-read_constraints $::env(SDC_FILE)
+annotate_layout $build_dir/5_2_route.spef
 report_stage 5_2_route

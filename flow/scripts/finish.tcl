@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/load.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route
+load_stage 5_3_eco
 set_propagated_clock [all_clocks]
 
 # Write the layout and the netlist

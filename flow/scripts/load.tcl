@@ -12,6 +12,7 @@ proc read_libraries { } {
   # The kit's fast RVT library has a few arcs that its slow one lacks, which OpenSTA reports cell by cell.
   suppress_message STA 1111
   define_corners {*}$corners
+  set ::session_corners $corners
   foreach corner $corners {
     foreach lib $::env([string toupper $corner]_LIB_FILES) {
       read_liberty -corner $corner $lib
@@ -64,6 +65,41 @@ proc load_stage { stage } {
   read_db $::build_dir/$stage.odb
   read_constraints $::env(SDC_FILE)
   set_flow_environment
+}
+
+# Give the cut layers the platform's via resistance
+# The technology LEF gives the cuts no resistance, so extraction would take every via as ideal. The platform's RC
+# script gives one value for each cut layer, in kilohms; the database takes ohms.
+proc set_cut_resistance { } {
+  set tech [ord::get_db_tech]
+  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $file]
+  close $file
+  set count 0
+  foreach {line cut kohm} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    set layer [$tech findLayer $cut]
+    if { $layer == "NULL" } {
+      error "the platform's RC script names the cut layer $cut, which the technology lacks"
+    }
+    $layer setResistance [expr { $kohm * 1000.0 }]
+    incr count
+  }
+  if { $count == 0 } {
+    error "no via resistance found in $::env(PLATFORM_DIR)/setRC.tcl"
+  }
+}
+
+# Extract the routed layout and annotate it to every corner of the session
+# Extraction drops the router's patches, so a database is never saved after it. The parasitics are read for each
+# corner by name, since one read would leave the other corners without them.
+proc annotate_layout { spef } {
+  set_cut_resistance
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::session_corners {
+    read_spef -corner $corner $spef
+  }
 }
 
 # Write a stage's database
