@@ -34,8 +34,24 @@ one timing view for each corner, which the top reads as a hard macro.
      - routing guides and repair with global-route parasitics
    * - detailed route
      - routing, filler cells
+   * - timing ECO
+     - threshold-voltage swaps planned with extracted parasitics and applied to the routed database
    * - finish
      - final database, DEF and netlist; the GDS is streamed with the kit's cell layouts
+
+Extraction gives each cut layer the via resistance of the platform's RC script, since the technology LEF
+gives the cuts none, and reads the parasitics for each corner of the session. On the routed partition of run 18
+the flow then read the same worst setup (-0.52 ps), hold (-4.06 ps) and clock slew (60.20 ps) as the sign-off
+run of that layout; with ideal vias it had read +68.5 ps of setup.
+
+The timing ECO (``flow/scripts/eco_plan.tcl`` and ``eco_apply.tcl``) mends the last misses without moving a cell
+or a wire: the kit's L, R and SL flavours of a cell share their footprint and pins. A faster flavour goes to the
+slowest cell of each path under 2 ps of setup and to the driver of any register clock pin over 59.5 ps at the
+typical corner; slower flavours go to the cells of each path under 6 ps of hold, the margin that flat timing
+across both levels takes from a block's internal hold. A swap that would break the other check is undone. The
+plan is written to ``build/LEVEL/eco_changes.tcl`` by a session that has extracted the layout, and applied by a
+second session to the routed database, because extraction drops the router's patches. What the swaps cannot
+mend stays in the stage's report.
 
 ``make LEVEL-STAGE`` runs a level up to a stage, and each stage starts from the saved database of the one
 before. A stage runs again only when the content of its inputs changes. ``make`` builds both levels to GDS, and

@@ -11,10 +11,10 @@ wau_partition,core_area_um2,21680
 wau_partition,die_area_um2,22008.7
 wau_partition,excepted_endpoints,0
 wau_partition,exceptions,2
-wau_partition,hold_slack_ns,-0.00406
+wau_partition,hold_slack_ns,0.006973
 wau_partition,period_ns,0.943
-wau_partition,power_mw,29.6104
-wau_partition,setup_slack_ns,-0.00052
+wau_partition,power_mw,29.61
+wau_partition,setup_slack_ns,0.00284
 wau_partition,synth_cells,35089
 wau_partition,timed_endpoints,18818
 wau_partition,wire_length_um,307781
