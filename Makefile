@@ -13,6 +13,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 LEVELS := wau_partition wau_top
 RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_SCRIPTS := flow/scripts/load.tcl flow/scripts/scan.tcl
+ECO_SCRIPTS := flow/scripts/eco_common.tcl flow/scripts/eco_plan.tcl flow/scripts/eco_apply.tcl
 
 .PHONY: all ci-flow check-floorplan clean FORCE
 all: wau_top-gds
@@ -71,12 +72,11 @@ $(1)-$(2): $(BUILD)/$(1)/$(3)
 endef
 
 # Timing ECO on the routed database: a session that plans threshold-voltage swaps with extracted parasitics,
-# then one that applies them to the routed database, which extraction would have stripped of the router's patches
+# then one that applies them to the routed database, which extraction would have stripped of the router's patches,
+# and buffers what the swaps left
 define eco_rules
-$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_2_route.odb flow/scripts/eco_plan.tcl flow/scripts/eco_apply.tcl \
-  $(STAGE_SCRIPTS) $(LEVEL_INPUTS.$(1)) FORCE
-	$$(call stamp,$$@,$(BUILD)/$(1)/5_2_route.odb flow/scripts/eco_plan.tcl flow/scripts/eco_apply.tcl \
-	  $(STAGE_SCRIPTS) $(LEVEL_INPUTS.$(1)))
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_2_route.odb $(ECO_SCRIPTS) $(STAGE_SCRIPTS) $(LEVEL_INPUTS.$(1)) FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/5_2_route.odb $(ECO_SCRIPTS) $(STAGE_SCRIPTS) $(LEVEL_INPUTS.$(1)))
 
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.hash
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_plan.tcl RUN_LOG_NAME_STEM=5_3_eco_plan

@@ -35,7 +35,8 @@ one timing view for each corner, which the top reads as a hard macro.
    * - detailed route
      - routing, filler cells
    * - timing ECO
-     - threshold-voltage swaps planned with extracted parasitics and applied to the routed database
+     - threshold-voltage swaps planned with extracted parasitics and applied to the routed database, then
+       clock and hold buffers with incremental routing where misses remain
    * - finish
      - final database, DEF and netlist; the GDS is streamed with the kit's cell layouts
 
@@ -50,8 +51,14 @@ slowest cell of each path under 2 ps of setup and to the driver of any register 
 typical corner; slower flavours go to the cells of each path under 6 ps of hold, the margin that flat timing
 across both levels takes from a block's internal hold. A swap that would break the other check is undone. The
 plan is written to ``build/LEVEL/eco_changes.tcl`` by a session that has extracted the layout, and applied by a
-second session to the routed database, because extraction drops the router's patches. What the swaps cannot
-mend stays in the stage's report.
+second session to the routed database, because extraction drops the router's patches. That session then reads
+the planning session's parasitics (reading a SPEF changes nothing in the database) and buffers what the swaps
+left: a buffer beside the far registers of each clock net still over the slew limit, the root buffer for a
+partition's clock pin, and ``BUFx2`` delay buffers of the R flavour ahead of each endpoint under the hold margin
+whose setup has 30 ps to give, one a round for up to eight rounds. Output ports are left to their budgets. With
+every old cell locked, the new ones are legalized, the wires of each net that they touch are removed, and global
+and detailed routing run incrementally. Where nothing is left after the swaps, the routed database is saved as it
+is. What neither step mends stays in the stage's report.
 
 ``make LEVEL-STAGE`` runs a level up to a stage, and each stage starts from the saved database of the one
 before. A stage runs again only when the content of its inputs changes. ``make`` builds both levels to GDS, and

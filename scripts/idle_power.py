@@ -236,6 +236,12 @@ def walk(path):
         raise Failure(f"{path} ends inside a block")
 
 
+def saif_name(name):
+    # A flat name may hold the hierarchy divider, as the clock buffers inside the partition do
+    # (clkbuf_0_u_slice/_0565_), and the SAIF reader would split it there, so the divider is escaped.
+    return re.sub(r"(?<!\\)/", r"\\/", name)
+
+
 def difference(early, late, window, duration):
     # Keep only the design's own instances, each net with the change between the two dumps
     with open(late) as handle:
@@ -253,11 +259,15 @@ def difference(early, late, window, duration):
                 continue
             if line.startswith("(DURATION"):
                 line = f"(DURATION {duration})\n"
+            if kind == "instance" and line.strip().startswith("(INSTANCE"):
+                indent = line[:len(line) - len(line.lstrip())]
+                rest = line.strip().split(None, 2)
+                line = f"{indent}(INSTANCE {saif_name(rest[1])}{' ' + rest[2] if len(rest) > 2 else ''}\n"
             if key:
                 low, high, toggles = (now - then for now, then in zip(values, before.get(key, (0, 0, 0))))
                 if min(low, high, toggles) < 0 or abs(low + high - duration) > 1:
                     raise Failure(f"{early} and {late} disagree on {key}")
-                name = key.rsplit("/", 1)[1]
+                name = saif_name(NET.match(line.strip()).group(1))
                 indent = line[:len(line) - len(line.lstrip())]
                 line = f"{indent}({name} (T0 {low}) (T1 {high}) (TZ 0) (TX 0) (TB 0) (TC {toggles}))\n"
                 nets += 1

@@ -1,14 +1,19 @@
-# Timing ECO on the routed database, second session: apply the planned swaps
+# Timing ECO on the routed database, second session: apply the planned swaps, then buffer what they left
 #
 # Each swap exchanges a cell for another threshold-voltage flavour of the same footprint and pins, so the
-# placement and the wires stay as routed, with the router's patches.
+# placement and the wires stay as routed, with the router's patches. Where misses remain after the swaps, buffers
+# are added: one beside the far registers of a clock net whose slew stays over the limit, and delay buffers ahead
+# of each endpoint whose hold stays under the margin. Only then are the new cells legalized, with every old cell
+# locked, and the nets that they touch routed again.
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/eco_common.tcl
 set ::clock_tree_built 1
 load_stage 5_2_route
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
 set applied 0
 proc eco_swap { name master target } {
@@ -36,6 +41,183 @@ proc eco_swap { name master target } {
 }
 source $build_dir/eco_changes.tcl
 puts "ECO: $applied swaps applied"
+
+# Time the swapped design with the planning session's parasitics
+# They describe the routed wires, which the swaps leave as they were. Reading a SPEF changes nothing in the
+# database. Nets that the buffers below create have no parasitics until the layout is extracted again.
+foreach corner $::session_corners {
+  read_spef -corner $corner $build_dir/5_3_eco_plan.spef
+}
+
+# Location of a pin in microns
+proc pin_location { pin } {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    set box [[$iterm getInst] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  return [list [expr { double($x) / $::dbu }] [expr { double($y) / $::dbu }]]
+}
+
+# Hold endpoints under the margin at the fast corner, as pin names with their slack in ps
+proc hold_misses { } {
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $::hold_margin] {
+    set slack [ps [$path_end slack]]
+    if { $slack < $::hold_margin } {
+      lappend misses [get_full_name [$path_end pin]] $slack
+    }
+  }
+  return $misses
+}
+
+# Worst setup slack at the slow corner of the paths that end at a pin, in ps
+proc setup_slack_at { name } {
+  set ends [find_timing_paths -path_delay max -scenes slow -to [get_pins $name] -group_path_count 1]
+  if { [llength $ends] == 0 } {
+    return 1e6
+  }
+  return [ps [[lindex $ends 0] slack]]
+}
+
+set clock_misses [slow_clock_pins [clock_pin_candidates] $clock_slew_limit]
+set hold_left [hold_misses]
+puts "ECO: after the swaps, [llength $clock_misses] register clock pins over $clock_slew_limit ps at typical,\
+  [expr { [llength $hold_left] / 2 }] hold endpoints under $hold_margin ps"
+
+set buffers {}
+if { [llength $clock_misses] || [llength $hold_left] } {
+  # Snapshot the placement, then make room: the fillers go, and the router's state is read
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+
+  # Clock slew: a buffer beside the registers of a clock net whose slew is over the limit, driving them alone
+  # The registers within 5 ps of the limit go with them. Partitions' clock pins get the root buffer, registers
+  # a buffer of the same kind as the net's driver.
+  set by_net [dict create]
+  foreach pin [clock_pin_candidates] {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set over [dict create]
+  foreach pin $clock_misses {
+    dict set over [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  set count 0
+  foreach net [dict keys $over] {
+    set pins [dict get $by_net $net]
+    set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
+    set cell [get_property [$driver instance] ref_name]
+    set sx 0.0
+    set sy 0.0
+    foreach pin $pins {
+      if { [regexp {^wau_} [get_property [$pin instance] ref_name]] } {
+        set cell $::env(CTS_ROOT_BUFFER)
+      }
+      lassign [pin_location $pin] x y
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+    }
+    set x [expr { $sx / [llength $pins] }]
+    set y [expr { $sy / [llength $pins] }]
+    set name eco_clock_buffer_$count
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name eco_clock_net_$count
+    lappend buffers $name
+    puts "ECO: $cell $name at ([format %.1f $x], [format %.1f $y]) drives [llength $pins] clock pins of $net"
+    incr count
+  }
+
+  # Hold: delay buffers ahead of each endpoint under the margin, one a round, while its setup allows
+  # A buffer costs about 25 ps of setup at the slow corner, so an endpoint with less than 30 ps is left.
+  set hold_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+  set count 0
+  set left_for_setup [dict create]
+  for { set round 0 } { $round < 8 } { incr round } {
+    set misses [hold_misses]
+    if { [llength $misses] == 0 } {
+      break
+    }
+    set added 0
+    foreach {name slack} $misses {
+      if { [dict exists $left_for_setup $name] } {
+        continue
+      }
+      # An output port of the level has its hold budget outside; it is reported, not buffered here.
+      if { [string first / $name] < 0 } {
+        dict set left_for_setup $name $slack
+        continue
+      }
+      if { [setup_slack_at $name] < 30.0 } {
+        dict set left_for_setup $name $slack
+        continue
+      }
+      set pin [get_pins $name]
+      set buffer eco_hold_buffer_$count
+      insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [pin_location $pin] \
+        -buffer_name $buffer -net_name eco_hold_net_$count
+      lappend buffers $buffer
+      incr count
+      incr added
+    }
+    puts "ECO: hold round $round, [expr { [llength $misses] / 2 }] endpoints under $hold_margin ps, $added buffers"
+    if { $added == 0 } {
+      break
+    }
+  }
+  dict for {name slack} $left_for_setup {
+    puts "ECO: hold at $name left at [format %.2f $slack] ps: an output port, or no setup room for a buffer"
+  }
+
+  # Legalize the new cells only
+  foreach inst [$block getInsts] {
+    if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Route again every net on a new or moved cell
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO: [llength $buffers] buffers added, [dict size $nets] nets to route, $destroyed wires removed"
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $build_dir/reports/5_3_eco_antennas.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
 
 save_stage 5_3_eco
 save_picture 5_3_eco

@@ -10,21 +10,11 @@
 # build/LEVEL/eco_changes.tcl, which the second session (eco_apply.tcl) applies to the routed database.
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/eco_common.tcl
 set ::clock_tree_built 1
-# The clock slew limit of the specification is judged at the typical corner, so that corner is loaded too.
-set ::env(SESSION_CORNERS) "slow fast typical"
 load_stage 5_2_route
 set_propagated_clock [all_clocks]
 annotate_layout $build_dir/5_3_eco_plan.spef
-
-# Targets of the ECO
-# Setup is mended to a small margin, since this extraction equals sign-off's. Hold is mended with 6 ps of margin,
-# because a block's internal hold reads 4 to 6 ps worse in flat timing across both levels than alone. Clock slew is
-# mended to 0.5 ps under the specification's 60 ps at the typical corner.
-set setup_margin 2.0
-set hold_margin 6.0
-set clock_slew_limit 59.5
-set max_rounds 40
 
 set changes {}
 set swapped [dict create]
@@ -70,14 +60,6 @@ proc undo_last { } {
   dict unset ::swapped $name
 }
 
-proc ps { seconds } {
-  return [expr { $seconds * 1e12 }]
-}
-
-proc worst { kind } {
-  return [ps [sta::worst_slack_cmd $kind]]
-}
-
 # Names of the cells of a path's data part, from the endpoint back to the launching register
 proc data_cells { path_end } {
   set cells {}
@@ -91,8 +73,9 @@ proc data_cells { path_end } {
     if { $inst == "NULL" } {
       continue
     }
+    # A port of the level belongs to the top instance, which has no name and no cell to swap.
     set name [get_full_name $inst]
-    if { [dict exists $seen $name] } {
+    if { $name == "" || [dict exists $seen $name] } {
       continue
     }
     dict set seen $name 1
@@ -109,36 +92,8 @@ set before_setup [worst max]
 set before_hold [worst min]
 puts "ECO plan: before, worst setup [format %.2f $before_setup] ps, worst hold [format %.2f $before_hold] ps"
 
-# Clock slew at the register clock pins
-proc slew_ps { pin corner } {
-  utl::teeStringBegin
-  report_slews -scenes $corner -digits 3 $pin
-  set text [utl::teeStringEnd]
-  set worst 0.0
-  foreach {match value} [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
-    set worst [expr { max($worst, $value) }]
-  }
-  if { ![regexp {[0-9.]+:[0-9.]+} $text] } {
-    error "no slew read for [get_full_name $pin] at $corner: $text"
-  }
-  return $worst
-}
-
-proc slow_clock_pins { limit } {
-  set pins {}
-  foreach pin [all_registers -clock_pins] {
-    # The property gives the worst slew over the corners; only pins near the limit are read at the typical one.
-    if { [get_property $pin slew_max] < 0.8 * $limit } {
-      continue
-    }
-    if { [slew_ps $pin typical] > $limit } {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-set clock_misses [slow_clock_pins $clock_slew_limit]
+set clock_candidates [clock_pin_candidates]
+set clock_misses [slow_clock_pins $clock_candidates $clock_slew_limit]
 puts "ECO plan: [llength $clock_misses] register clock pins over $clock_slew_limit ps at typical"
 set tried [dict create]
 while { [llength $clock_misses] } {
@@ -156,7 +111,7 @@ while { [llength $clock_misses] } {
       incr progress
     }
   }
-  set clock_misses [slow_clock_pins $clock_slew_limit]
+  set clock_misses [slow_clock_pins $clock_candidates $clock_slew_limit]
   if { !$progress } {
     break
   }
@@ -252,6 +207,10 @@ for { set round 0 } { $round < $max_rounds } { incr round } {
   if { !$progress } {
     break
   }
+}
+
+foreach pin $clock_misses {
+  puts "ECO plan: clock pin [get_full_name $pin] stays at [format %.1f [slew_ps $pin typical]] ps at typical"
 }
 
 set after_setup [worst max]

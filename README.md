@@ -10,14 +10,15 @@ logic is the spine (input stations, scatter, window generator, mask unit, bitmap
 crossbar, result drain and the AXI4-Lite registers).
 
 ![The partition after detailed routing (run 18)](runs/wau_partition_routed.png)
-![The top after its clock tree, with the 80 um spine (run 22)](runs/wau_top_cts.png)
+![The top after detailed routing and its timing ECO (run 24)](runs/wau_top_routed.png)
 
-**Status: not signed off.** The partition is built to GDS with scan, clock trees and detailed routing, and has
-a whole sign-off run: 25 checks pass, and slack and clocks miss by 0.5 to 4.1 ps and 0.2 ps. The top is built
-with scan and its clock tree through global routing with no overflow; its detailed route had not finished when
-this was written, so it has no GDS and no layout sign-off yet, while its function checks (lock, design, bench,
-coverage, mutants, size, goals) pass. The open items, each with its figure, are listed in
-`signoff/pending` and in the table below. The RTL is frozen at commit 8e141ea (`runs/rtl_freeze.rst`).
+**Status: the partition is signed off; the top is not.** The partition (run 23: run 18's layout with a timing
+ECO of 34 threshold-voltage swaps) has a whole sign-off run that says SIGNOFF PASS. The top (run 24) is built to
+GDS with scan, its clock tree, detailed routing and a timing ECO, and has a whole sign-off run in both modes:
+every item of 22 checks passes, and slack, clocks, electrical, IR drop, rtl, equiv and macros stay open, each
+with its figure and cause in `signoff/pending` and `runs/top_first_signoff.rst`. Flat timing across both levels
+misses at SS and FF. A buffer ECO of the top (run 25) was still routing when this was written. The RTL is frozen
+at commit 8e141ea (`runs/rtl_freeze.rst`).
 
 ## Targets
 
@@ -27,22 +28,23 @@ and the SDC's uncertainty. Figures that rest on the memories' typical-only or ab
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, WNS >= 0 | partition -0.5 ps on 1 of 8,757 endpoints; top not routed yet (-10.8 ps at global route, flow estimate) | partition run 18 sign-off; top run 22 |
-| Hold at FF | >= 0 | partition -4.1 ps on 3 memory write-data pins (estimate); top not routed yet | same |
-| Shift mode | 10 ns, hold included | partition setup +4.64 ns, hold -4.1 ps on the same pins as in func; top not routed yet | same |
-| Flat timing at SS and FF | closes across both levels | not run: the top is not routed; development runs of the script on placed netlists only | `scripts/flat_timing.sh` |
+| Core clock, setup at SS | 943 ps, WNS >= 0 | partition +2.84 ps; top -165.8 ps on 6 endpoints, all scan paths in func mode from config lockup latches (+3.3 ps in the ECO's own report, which leaves the scan inputs' setup to shift mode) | partition run 23, top run 24 sign-off |
+| Hold at FF | >= 0 | partition +6.97 ps (estimate where a path meets a memory); top -21.5 ps on 57 station input paths | same |
+| Shift mode | 10 ns, hold included | partition passes; top setup +4.36 ns, hold -21.5 ps on the same station input paths as in func | same |
+| Flat timing at SS and FF | closes across both levels | SS setup -244.5 ps (scan paths in func mode from the entry lockups into the partitions), SS hold -28.4 ps, FF hold -26.0 ps, FF setup +23.3 ps | `scripts/flat_timing.sh` on runs 23 and 24, `runs/flat_timing_run24.txt` |
 | Sustained rate | >= 75% of peak (3.0 keys per cycle at 16 lanes) | 3.115 keys per cycle, 77.9% (bench `+test=workload`) | sign-off bench |
 | Read latency | <= 8 cycles, equal for near and far banks | 6 cycles; the latency assertions were evaluated on all 12,883 cycles after reset | `scripts/measure_latency.py` |
 | Bank arbitration | one cycle, round robin | the arbiter assertions ran in all 8 arbiters, with 7,028 request-cycles waiting | `scripts/measure_latency.py` |
 | Coverage | 90% of lines and branches | top 100% and 100%, partition 98.9% and 99.1% | sign-off coverage, in CI |
-| Partition cells | about 26,000 (ceiling 78,000) | 35,089 at synthesis, 40,314 placed (LANES 16) | run 18 |
-| Spine cells | about 17,000 (ceiling 51,000) | 28,054 at synthesis, 39,417 after global route | run 22 |
+| Partition cells | about 26,000 (ceiling 78,000) | 35,089 at synthesis, 40,314 placed (LANES 16) | runs 18 and 23 |
+| Spine cells | about 17,000 (ceiling 51,000) | 28,054 at synthesis, 39,417 placed | run 24 |
 | Partition utilization | 54% | 54.0% at the floorplan, 57.4% after routing | `scripts/measure_floorplan.sh`, run 18 |
 | Channels between partitions | <= 12 um | 10.15 um, no cells in them | run 22, `scripts/measure_floorplan.sh` |
-| SLVT share | <= 28% at each level | partition 0.80% (run 18), top 0.8% after global route (run 22) | `scripts/slvt_share.py` |
-| Idle standard-cell power | <= 15% of full load | not measured on final netlists; 3.6% on the synthesized netlists (no tree, no parasitics) | `scripts/idle_power.py` |
-| Static IR drop | <= 1% partition, 2% top | partition 0.37% (2.6 mV, estimate, run 18); top not routed yet | sign-off ir |
-| Clock slew at TT | <= 60 ps | partition 60.2 ps on 3 of 4,048 pins (run 18); top not routed yet | sign-off clocks |
+| SLVT share | <= 28% at each level | partition 0.81% (run 23), top 1.06% (run 24), final databases | `scripts/slvt_share.py` |
+| Idle standard-cell power | <= 15% of full load | not measured on the final netlists yet: the run on runs 23 and 24 stopped when OpenSTA could not read the activity file, whose flat clock-buffer names hold the hierarchy divider (clkbuf_0_u_slice/_0565_); the script now escapes it; 3.6% on the synthesized netlists (no tree, no parasitics) | `scripts/idle_power.py` |
+| Static IR drop | <= 1% partition, 2% top | partition 0.37% (estimate, run 23); top 2.13% on VDD and 2.02% on VSS at the bitmap memory (estimate, run 24) | sign-off ir |
+| Clock slew at TT | <= 60 ps | partition within the limit (run 23); top 132.2 ps on 45 of 6,980 clock pins (run 24) | sign-off clocks |
+| Scan | 2 chains a partition, 8 at the top | shift simulation passes on every chain of both final databases (runs 23 and 24) | `scripts/scan_shift.sh` |
 
 ## Using the repository
 
@@ -57,7 +59,7 @@ Python 3 with NumPy. Make `build/` a link to a folder outside the checkout befor
 | `bash tests/unit/run.sh` | the unit benches |
 | `bash scripts/xcheck.sh` | the four-state Icarus run after reset |
 | `python3 model/wau_model.py selftest`, `rate` | the reference model's checks and its rate run |
-| `make`, `make LEVEL-STAGE` | the flow to GDS, or to a stage (`floorplan` to `detail_route`, `finish`, `gds`), each stage saving a database under `build/LEVEL/` |
+| `make`, `make LEVEL-STAGE` | the flow to GDS, or to a stage (`floorplan` to `detail_route`, `eco`, `finish`, `gds`), each stage saving a database under `build/LEVEL/` |
 | `make check-floorplan` | holds the placed databases and the flow settings to the floorplan targets |
 | `signoff run signoff/wau_partition.toml`, then `signoff/wau_top.toml` | sign-off of each level; only SIGNOFF PASS is signed off |
 | `make signoff` | both sign-off runs, then the project's own checks, one summary line each |

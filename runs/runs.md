@@ -31,12 +31,28 @@ taps, except where marked.
 | 19 | wau_top | 28,059 | cts, trial on run 15's views, stopped: cfg_clk 500 ps behind clk | -448.7 at cts | -3,544.8 | -5.0 | | | | | clock_tree.rst |
 | 20 | wau_top | 28,059 | global_route, stopped: overflow not cleared after 17 extra iterations (60 um spine) | -46.1 at cts | -105.0 | +6.7 | not cleared | | | | top_spine_width.rst |
 | 21 | wau_top | 28,059 | global_route, trial with an 80 um spine on run 16's views | -3.7 | -6.4 | -8.4 | 0 | | | | top_spine_width.rst |
-| 22 | wau_top | 28,054 | detail_route, still running when this table was written (23,426 markers after the first iteration, which took 17 minutes; the second ran over 30) | -10.8 at global_route | -82.8 | -12.9 | 0 | | 94,082 with the partitions | 39,417 | stage table below |
+| 22 | wau_top | 28,054 | detail_route, stopped when the session ended (2,276 markers after the third iteration); continued as run 24 | -10.8 at global_route | -82.8 | -12.9 | 0 | | 94,082 with the partitions | 39,417 | stage table below |
+| 23 | wau_partition | 35,094 | timing ECO on run 18's routed database, GDS, whole sign-off: SIGNOFF PASS | +2.8 (sign-off +2.84) | 0.0 | +7.0 (sign-off +6.97) | 0 | 0 | 12,442 | 40,314 | timing_eco.rst, signoff_wau_partition.txt |
+| 24 | wau_top | 28,054 | run 22's global route, detailed route again (0 markers after 1 h 36 min on 8 threads), threshold-voltage ECO (243 swaps), GDS, whole sign-off: every item of 22 checks passes (15 of them failed only on stale pending rows), slack, clocks, electrical, ir, rtl, equiv and macros open | +3.3 (sign-off -165.8) | 0.0 | -39.2 (sign-off -21.5) | 0 | 0 | 94,082 with the partitions | 39,417 | top_first_signoff.rst, signoff_wau_top.txt, flat_timing_run24.txt |
+| 25 | wau_top | 28,054 | run 24's swaps plus a buffer phase (1,789 hold and clock buffers), in detailed routing when this table was written (910 markers after the second iteration) | | | | | | | | top_first_signoff.rst |
 
-The routed figures of runs 16 and 18 come from the flow's own extraction. Their hold figure is a scan input
+The routed figures of runs 16 and 18 come from the flow's own extraction, which then took every via as ideal
+(``runs/timing_eco.rst``); from run 23 it uses the platform's via resistance and equals sign-off's. Their hold figure is a scan input
 port path that the flow times against a clock arrival measured before extraction; sign-off, which measures
 after extraction, reads the partition's hold at FF as -4.1 ps (run 18, 3 memory write-data pins). The
 sign-off figures of each run are in ``runs/signoff.csv`` and in the README.
+
+Stage table of run 23 (``scripts/stage_table.py wau_partition``): run 18's stages, then the ECO. The
+detailed-route row of run 18 read the layout with ideal vias.
+
+| Stage | WNS (ps) | TNS (ps) | Hold WNS (ps) | Overflow | Router violations | Cell area (um2) |
+|---|---|---|---|---|---|---|
+| global placement | -58.3 | -246.8 | -9.2 | - | - | 12063 (56%) |
+| detailed placement | 1.5 | 0.0 | -8.8 | - | - | 12063 (56%) |
+| clock tree | 12.5 | 0.0 | 9.1 | - | - | 12433 (57%) |
+| global route | -0.5 | -0.5 | 7.5 | 0 | - | 12442 (57%) |
+| detailed route | 68.5 | 0.0 | -43.0 | - | 0 | 12442 (57%) |
+| timing ECO | 2.8 | 0.0 | 7.0 | - | - | 12442 (57%) |
 
 Stage table of run 18 (``scripts/stage_table.py wau_partition``):
 
@@ -47,6 +63,19 @@ Stage table of run 18 (``scripts/stage_table.py wau_partition``):
 | clock tree | 12.5 | 0.0 | 9.1 | - | - | 12433 (57%) |
 | global route | -0.5 | -0.5 | 7.5 | 0 | - | 12442 (57%) |
 | detailed route | 68.5 | 0.0 | -43.0 | - | 0 | 12442 (57%) |
+
+Stage table of run 24 (``scripts/stage_table.py wau_top``). Its detailed-route row comes from the
+extraction with ideal vias and the constraints read again after it (the detailed-route script of that time);
+the ECO row uses the platform's via resistance, which sign-off's setup and hold match.
+
+| Stage | WNS (ps) | TNS (ps) | Hold WNS (ps) | Overflow | Router violations | Cell area (um2) |
+|---|---|---|---|---|---|---|
+| global placement | -53.8 | -58.3 | -36.4 | - | - | 93206 (77%) |
+| detailed placement | 2.5 | 0.0 | -36.5 | - | - | 93206 (77%) |
+| clock tree | 6.4 | 0.0 | 7.6 | - | - | 94017 (78%) |
+| global route | -10.8 | -82.8 | -12.9 | 0 | - | 94082 (78%) |
+| detailed route | 93.9 | 0.0 | -88.1 | - | 0 | 94082 (78%) |
+| timing ECO | 3.3 | 0.0 | -39.2 | - | - | 94082 (78%) |
 
 Stage table of run 22 (``scripts/stage_table.py wau_top``), on the partition views of run 18 with an 80 um
 spine. The tree brings the spine's registers to the partitions' insertion (clk registers at 679 ps mean at SS,
