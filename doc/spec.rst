@@ -771,8 +771,9 @@ The limits that the sign-off command checks stand in
      - Result
    * - core clock
      - 943 ps at SS, 0.63 V, 100 C, 5% OCV, hold also at FF
-     - partition after routing -0.5 ps setup at SS and -4.1 ps hold at FF
-       (run 18); top not routed yet (see the README)
+     - partition +2.84 ps setup at SS and +6.97 ps hold at FF (run 23);
+       top -165.8 ps setup (scan paths in func mode) and -21.5 ps hold
+       (run 24), open (see the README)
    * - clock uncertainty
      - 30 ps setup, 8 ps hold
      - in both SDC files, held by ``signoff --early``
@@ -791,8 +792,9 @@ The limits that the sign-off command checks stand in
    * - partition port budgets
      - per partition, flat timing with extracted parasitics across both
        levels at both corners
-     - 377 ps in and 472 ps out in the partition SDC; flat timing not run
-       yet, because the top is not routed
+     - 377 ps in and 472 ps out in the partition SDC; flat timing (runs 23
+       and 24) misses: SS setup -244.5 ps on scan paths in func mode, hold
+       -28.4 ps at SS and -26.0 ps at FF on the top's station inputs
    * - partition utilization
      - 54%
      - 54.0% at the floorplan and 57.4% after routing (run 18), held by
@@ -812,14 +814,16 @@ The limits that the sign-off command checks stand in
      - 3.115 keys per cycle (77.9%) in the bench's ``+test=workload``
    * - idle standard-cell power
      - at most 15% of full load
-     - 3.6% on the synthesized netlists only (no tree, no parasitics)
+     - 3.6% on the synthesized netlists only (no tree, no parasitics); not
+       yet measured on the final netlists
    * - SLVT cells
      - at most 28% at each level
-     - 0.80% in the routed partition (run 18), 0.8% in the top after global
-       routing (run 22)
+     - 0.81% in the partition (run 23) and 1.06% in the top (run 24), final
+       databases
    * - static IR drop
      - at most 3% per rail (1% partition, 2% top)
-     - partition 0.37% (estimate, run 18); top not routed yet
+     - partition 0.37% (estimate, run 23); top 2.13% VDD and 2.02% VSS
+       (estimate, run 24), open
    * - memory power assumption
      - 3 mW per 256x128, 1 mW for the 64x64 at full clock
      - Liberty gives about 3 mW and 5.7 mW (estimates)
@@ -829,7 +833,8 @@ The limits that the sign-off command checks stand in
        8 at the top, each shifted through in simulation
    * - routing layers
      - partitions M1 to M6, top M7, supply on M8 and M9
-     - the partition routes on M2 to M6 (run 18); set in the flow and held
+     - the partition routes on M2 to M6 (run 23), the top's signals reach M7
+       (run 24); set in the flow and held
        by ``scripts/check_floorplan.tcl``
    * - size
      - about 26,000 cells per partition, 17,000 in the spine
