@@ -73,7 +73,7 @@ endef
 
 # Timing ECO on the routed database: a session that plans threshold-voltage swaps with extracted parasitics,
 # then one that applies them to the routed database, which extraction would have stripped of the router's patches,
-# and buffers what the swaps left
+# and, with ECO_BUFFERS=1 in the environment, buffers what the swaps left
 define eco_rules
 $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_2_route.odb $(ECO_SCRIPTS) $(STAGE_SCRIPTS) $(LEVEL_INPUTS.$(1)) FORCE
 	$$(call stamp,$$@,$(BUILD)/$(1)/5_2_route.odb $(ECO_SCRIPTS) $(STAGE_SCRIPTS) $(LEVEL_INPUTS.$(1)))

@@ -58,7 +58,10 @@ partition's clock pin, and ``BUFx2`` delay buffers of the R flavour ahead of eac
 whose setup has 30 ps to give, one a round for up to eight rounds. Output ports are left to their budgets. With
 every old cell locked, the new ones are legalized, the wires of each net that they touch are removed, and global
 and detailed routing run incrementally. Where nothing is left after the swaps, the routed database is saved as it
-is. What neither step mends stays in the stage's report.
+is. The buffer phase runs only with ``ECO_BUFFERS=1`` in the environment: its first run on the top stopped in
+detailed routing on a pin that a new buffer had cut off from its old wires (``runs/top_first_signoff.rst``), and
+the nets of the cells beside each new buffer are now routed again as well. What neither step mends stays in the
+stage's report.
 
 ``make LEVEL-STAGE`` runs a level up to a stage, and each stage starts from the saved database of the one
 before. A stage runs again only when the content of its inputs changes. ``make`` builds both levels to GDS, and

@@ -45,5 +45,12 @@ each clock net over the slew limit (BUFx12f for a partition's clock pin), and de
 ahead of each endpoint under 6 ps of hold whose setup has 30 ps to give, with the old cells locked while the new
 ones are legalized, then incremental global and detailed routing of the nets they touch. On run 24's routed
 database it added 1,789 buffers: 13 beside far clock registers and 1,776 for hold over six rounds (792 endpoints in the first) and began
-routing 2,291 nets again: 4,671 markers after the first iteration and 910 after the second. It had not finished
-when this record was written, so run 25 has no final database and no sign-off figure; run 24 stands.
+routing 2,291 nets again: 4,671 markers after the first iteration and 910 after the second. Two minutes into the
+third, detailed routing stopped with DRT-1231: the scan input ``u_query_station.entry_data[1][64]$_DFFE_PP_/SI``
+had no access point. Its net had kept its old wires, while a hold buffer legalized beside its register took the
+place that they reached the pin from. Run 25 therefore has no final database and no sign-off figure; run 24
+stands.
+
+The buffer phase now also routes again the nets of every cell within 2 um of a new one, and runs only with
+ECO_BUFFERS=1 in the environment, so that ``make`` builds what run 24 signed off. Run 26, the same ECO with that
+change, was started in a scratch folder shortly before this record was written and has no result here.

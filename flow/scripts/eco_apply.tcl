@@ -5,6 +5,10 @@
 # are added: one beside the far registers of a clock net whose slew stays over the limit, and delay buffers ahead
 # of each endpoint whose hold stays under the margin. Only then are the new cells legalized, with every old cell
 # locked, and the nets that they touch routed again.
+#
+# The buffer phase runs only with ECO_BUFFERS=1 in the environment. Its first run on the top (run 25) stopped in
+# detailed routing with DRT-1231 on a scan input beside a new buffer, whose net had kept its old wires; the nets of
+# the cells next to each new one are now routed again too, which has not been run yet.
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/eco_common.tcl
@@ -89,7 +93,11 @@ puts "ECO: after the swaps, [llength $clock_misses] register clock pins over $cl
   [expr { [llength $hold_left] / 2 }] hold endpoints under $hold_margin ps"
 
 set buffers {}
-if { [llength $clock_misses] || [llength $hold_left] } {
+set buffer_phase [expr { [info exists ::env(ECO_BUFFERS)] && $::env(ECO_BUFFERS) == 1 }]
+if { !$buffer_phase } {
+  puts "ECO: buffer phase off (ECO_BUFFERS is not 1)"
+}
+if { $buffer_phase && ([llength $clock_misses] || [llength $hold_left]) } {
   # Snapshot the placement, then make room: the fillers go, and the router's state is read
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -203,6 +211,46 @@ if { [llength $clock_misses] || [llength $hold_left] } {
       }
     }
   }
+  # A new cell can take the access points of its neighbours' pins, so their nets are routed again as well
+  set new_boxes {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $before [$inst getName]] } {
+      lappend new_boxes [$inst getBBox]
+    }
+  }
+  set reach [expr { 2 * $dbu }]
+  set bins [dict create]
+  set bin [expr { 10 * $dbu }]
+  foreach box $new_boxes {
+    for { set bx [expr { ([$box xMin] - $reach) / $bin }] } { $bx <= ([$box xMax] + $reach) / $bin } { incr bx } {
+      for { set by [expr { ([$box yMin] - $reach) / $bin }] } { $by <= ([$box yMax] + $reach) / $bin } { incr by } {
+        dict lappend bins "$bx,$by" $box
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { ![dict exists $before [$inst getName]] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set key "[expr { ([$box xMin] + [$box xMax]) / 2 / $bin }],[expr { ([$box yMin] + [$box yMax]) / 2 / $bin }]"
+    if { ![dict exists $bins $key] } {
+      continue
+    }
+    foreach other [dict get $bins $key] {
+      if { [$box xMax] + $reach >= [$other xMin] && [$box xMin] - $reach <= [$other xMax] &&
+           [$box yMax] + $reach >= [$other yMin] && [$box yMin] - $reach <= [$other yMax] } {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net != "NULL" && ![$net isSpecial] } {
+            dict set nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+
   set destroyed 0
   dict for {name net} $nets {
     if { [$net getWire] != "NULL" } {
