@@ -237,9 +237,45 @@ def walk(path):
 
 
 def saif_name(name):
-    # A flat name may hold the hierarchy divider, as the clock buffers inside the partition do
-    # (clkbuf_0_u_slice/_0565_), and the SAIF reader would split it there, so the divider is escaped.
+    # A flat instance name may hold the hierarchy divider, as the clock buffers inside the partition do
+    # (clkbuf_0_u_slice/_0565_), and the SAIF reader would split it there, so the divider is escaped. The reader
+    # takes a net's name as it stands (u_slice/u_accumulator/net3950) and stops on an escaped one.
     return re.sub(r"(?<!\\)/", r"\\/", name)
+
+
+def instance_line(line):
+    # Escape the divider in the name of an (INSTANCE line; other lines stay as they are
+    text = line.strip()
+    if not text.startswith("(INSTANCE"):
+        return line
+    indent = line[:len(line) - len(line.lstrip())]
+    rest = text.split(None, 2)
+    return f"{indent}(INSTANCE {saif_name(rest[1])}{' ' + rest[2] if len(rest) > 2 else ''}\n"
+
+
+def normalize(path, target):
+    # Write a window's activity without the nets and instances whose flat names hold the divider: OpenSTA's SAIF
+    # reader stops on them, escaped or not (error 169). Their pins count as unannotated.
+    dropped_nets = 0
+    dropped_instances = 0
+    skip_depth = 0
+    with open(path) as source, open(target, "w") as handle:
+        for line in source:
+            text = line.strip()
+            if skip_depth:
+                skip_depth += text.count("(") - text.count(")")
+                continue
+            if text.startswith("(INSTANCE") and "/" in text.split()[1]:
+                dropped_instances += 1
+                skip_depth = text.count("(") - text.count(")")
+                continue
+            net = NET.match(text)
+            if net and "/" in net.group(1):
+                dropped_nets += 1
+                continue
+            handle.write(line)
+    say(f"{path.name}: {dropped_nets} nets and {dropped_instances} instances whose names hold the divider are left out")
+    return target
 
 
 def difference(early, late, window, duration):
@@ -259,15 +295,15 @@ def difference(early, late, window, duration):
                 continue
             if line.startswith("(DURATION"):
                 line = f"(DURATION {duration})\n"
-            if kind == "instance" and line.strip().startswith("(INSTANCE"):
-                indent = line[:len(line) - len(line.lstrip())]
-                rest = line.strip().split(None, 2)
-                line = f"{indent}(INSTANCE {saif_name(rest[1])}{' ' + rest[2] if len(rest) > 2 else ''}\n"
+            if kind == "instance":
+                line = instance_line(line)
             if key:
                 low, high, toggles = (now - then for now, then in zip(values, before.get(key, (0, 0, 0))))
                 if min(low, high, toggles) < 0 or abs(low + high - duration) > 1:
                     raise Failure(f"{early} and {late} disagree on {key}")
-                name = saif_name(NET.match(line.strip()).group(1))
+                name = NET.match(line.strip()).group(1)
+                if "/" in name:
+                    continue
                 indent = line[:len(line) - len(line.lstrip())]
                 line = f"{indent}({name} (T0 {low}) (T1 {high}) (TZ 0) (TX 0) (TB 0) (TC {toggles}))\n"
                 nets += 1
@@ -308,7 +344,7 @@ def power(netlists, spefs, activity, log):
     return float(cells.group(2)), float(macros.group(2)), annotated
 
 
-def measure(synthesized, windows_file=None, out=BUILD / "run", netlists=None):
+def measure(synthesized, windows_file=None, out=BUILD / "run", netlists=None, reuse=False):
     if netlists is None:
         netlists, spefs = inputs(synthesized)
     else:
@@ -317,8 +353,22 @@ def measure(synthesized, windows_file=None, out=BUILD / "run", netlists=None):
         if missing:
             raise Failure(f"netlist {missing[0]} is missing")
     out.mkdir(parents=True, exist_ok=True)
-    binary = build(netlists, BUILD / ("model_synth" if synthesized else "model_final"))
-    windows, activity = simulate(binary, out, windows_file)
+    if reuse:
+        # Take the windows and their activity from the last run in the same folder
+        log = out / "workload.log"
+        if not log.is_file():
+            raise Failure(f"no earlier run to reuse: {log} is missing")
+        windows = read_windows(log, windows_file) if windows_file else read_windows(log)
+        activity = {}
+        for name in windows:
+            saif = out / f"{name}.saif"
+            if not saif.is_file():
+                raise Failure(f"no earlier run to reuse: {saif} is missing")
+            activity[name] = normalize(saif, out / f"{name}.reused.saif")
+        say(f"reusing the windows and activity of the earlier run in {out}")
+    else:
+        binary = build(netlists, BUILD / ("model_synth" if synthesized else "model_final"))
+        windows, activity = simulate(binary, out, windows_file)
 
     results = {}
     for name in ("busy", "idle"):
@@ -382,12 +432,14 @@ def main():
                         help="use the synthesized netlists, which have no parasitics and no clock tree")
     parser.add_argument("--windows", type=Path, help="take the FIGURE lines of the windows from this file")
     parser.add_argument("--selftest", action="store_true", help="run the bad inputs of tests/cases/idle_power")
+    parser.add_argument("--reuse-activity", action="store_true",
+                        help="time power from the windows and activity of the last run, without simulating again")
     arguments = parser.parse_args()
 
     if arguments.selftest:
         return selftest(arguments.synth)
     try:
-        summary = measure(arguments.synth, arguments.windows)
+        summary = measure(arguments.synth, arguments.windows, reuse=arguments.reuse_activity)
     except Failure as failure:
         print(f"IDLE POWER FAIL: {failure}")
         return 1
