@@ -31,7 +31,7 @@ taps, except where marked.
 | 19 | wau_top | 28,059 | cts, trial on run 15's views, stopped: cfg_clk 500 ps behind clk | -448.7 at cts | -3,544.8 | -5.0 | | | | | clock_tree.rst |
 | 20 | wau_top | 28,059 | global_route, stopped: overflow not cleared after 17 extra iterations (60 um spine) | -46.1 at cts | -105.0 | +6.7 | not cleared | | | | top_spine_width.rst |
 | 21 | wau_top | 28,059 | global_route, trial with an 80 um spine on run 16's views | -3.7 | -6.4 | -8.4 | 0 | | | | top_spine_width.rst |
-| 22 | wau_top | 28,054 | detail_route, stopped when the session ended (2,276 markers after the third iteration); continued as run 24 | -10.8 at global_route | -82.8 | -12.9 | 0 | | 94,082 with the partitions | 39,417 | stage table below |
+| 22 | wau_top | 28,054 | detail_route, stopped in its fourth iteration (2,276 markers after the third); continued as run 24 | -10.8 at global_route | -82.8 | -12.9 | 0 | | 94,082 with the partitions | 39,417 | stage table below |
 | 23 | wau_partition | 35,094 | timing ECO on run 18's routed database, GDS, whole sign-off: SIGNOFF PASS | +2.8 (sign-off +2.84) | 0.0 | +7.0 (sign-off +6.97) | 0 | 0 | 12,442 | 40,314 | timing_eco.rst, signoff_wau_partition.txt |
 | 24 | wau_top | 28,054 | run 22's global route, detailed route again (0 markers after 1 h 36 min on 8 threads), threshold-voltage ECO (243 swaps), GDS, whole sign-off: every item of 21 checks passes (most failed only on stale pending rows), structure and crossings pass after new configuration entries, slack, clocks, electrical, ir, rtl, equiv and macros open | +3.3 (sign-off -165.8) | 0.0 | -39.2 (sign-off -21.5) | 0 | 0 | 94,082 with the partitions | 39,417 | top_first_signoff.rst, signoff_wau_top.txt, flat_timing_run24.txt |
 | 25 | wau_top | 28,054 | run 24's swaps plus a buffer phase (1,789 hold and clock buffers), stopped in the third detailed-route iteration by DRT-1231 (no access point for a scan input beside a new buffer) | | | | | 910 after the second iteration | | | top_first_signoff.rst |
