@@ -53,4 +53,4 @@ stands.
 
 The buffer phase now also routes again the nets of every cell within 2 um of a new one, and runs only with
 ECO_BUFFERS=1 in the environment, so that ``make`` builds what run 24 signed off. Run 26, the same ECO with that
-change, was started in a scratch folder shortly before this record was written and has no result here.
+change, was started in a scratch folder and stopped unfinished in detailed routing; it has no result.
