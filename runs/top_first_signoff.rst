@@ -54,3 +54,12 @@ stands.
 The buffer phase now also routes again the nets of every cell within 2 um of a new one, and runs only with
 ECO_BUFFERS=1 in the environment, so that ``make`` builds what run 24 signed off. Run 26, the same ECO with that
 change, was started in a scratch folder and stopped unfinished in detailed routing; it has no result.
+
+rtl and equiv on run 24
+-----------------------
+
+The configuration's ``[[inserted]]`` entry now holds the partitions' scan inputs (``u_partition_*/scan_in*``)
+at 0 besides ``scan_en``. The RTL ties these pins low and the layout drives them from the entry lockup latches;
+inside a partition they reach only SI pins, which scan_en at 0 deselects. ``signoff run signoff/wau_top.toml
+--only rtl,equiv`` on run 24 then passed every item of equiv (6 of 6) and every item of rtl (7 of 7, the
+re-encoded ``u_mask_unit.word_slice`` included); rtl failed only on its stale pending rows, which are gone.

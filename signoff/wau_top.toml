@@ -61,10 +61,10 @@ modes = ["func"]
 reason = "cfg_rst_n is asserted asynchronously outside and released through the configuration reset synchronizer (specification, Resets)"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_partition_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after synthesis; the RTL declares the ports and ties scan_out low"
+reason = "scan chains are stitched after synthesis; the RTL declares the ports, ties scan_out low and ties the partitions' scan inputs low, which the layout drives from lockup latches; inside each partition a scan input reaches only the SI pins of scan flip-flops, which scan_en at 0 deselects, so the comparison holds it at 0"
 
 # Port budgets of the ports that the specification leaves open
 [[timing.port]]

@@ -16,7 +16,7 @@ crossbar, result drain and the AXI4-Lite registers).
 ECO of 34 threshold-voltage swaps) has a whole sign-off run that says SIGNOFF PASS. The top (run 24) is built to
 GDS with scan, its clock tree, detailed routing and a timing ECO, and has a whole sign-off run in both modes:
 every item of 21 checks passes, structure and crossings pass in a run of those two once the configuration
-gained their entries, and slack, clocks, electrical, IR drop, rtl, equiv and macros stay open, each with its figure and cause in `signoff/pending` and `runs/top_first_signoff.rst`. Flat timing across both levels
+gained their entries, rtl and equiv pass in a run of those two once the partitions' scan inputs were held at 0 for the comparison, and slack, clocks, electrical, IR drop and macros stay open, each with its figure and cause in `signoff/pending` and `runs/top_first_signoff.rst`. Flat timing across both levels
 misses at SS and FF. A buffer ECO of the top (run 25) stopped in detailed routing on a pin-access fault (DRT-1231), and its successor (run 26) was stopped unfinished. The RTL is frozen
 at commit 8e141ea (`runs/rtl_freeze.rst`).
 
