@@ -124,6 +124,32 @@ foreach {pin net} $memory_clocks {
   puts "Memory [[$pin getInst] getName] clocked from [$source getName] through [$buffer getName]"
 }
 
+# Drive each partition's clock pin from a buffer of its own at the pin
+# The tree hangs the partitions on leaf nets in the middle of the spine, and the wire to each pin gave it a slew
+# of up to 120 ps at the typical corner.
+if { [info exists ::env(PARTITION_MASTER)] } {
+  set index 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] != $::env(PARTITION_MASTER) } {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    set source [$pin getNet]
+    lassign [$pin getAvgXY] found x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] partition_clock_buffer_$index]
+    set output [odb::dbNet_create $block partition_clock_$index]
+    $output setSigType CLOCK
+    incr index
+    $pin disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "Partition [$inst getName] clocked from [$source getName] through [$buffer getName]"
+  }
+}
+
 # Delay the configuration clock's tree to the core clock's
 # The two clocks are timed together, and the core tree is built late to meet the partitions' own insertion. A
 # chain of the tree's own buffer at the configuration clock's root brings its registers to the same mean

@@ -194,12 +194,13 @@ proc join_pins { source load } {
 }
 
 # Add a lockup latch after a source pin, clocked low by the launching clock
-proc lockup_latch { name source clock near } {
+# The latch is placed at the pin that it drives, because it gives that pin only half a period in func mode.
+proc lockup_latch { name source clock load } {
   set block [ord::get_db_block]
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] $name]
   [$latch findITerm CLK] connect $clock
   join_pins $source [$latch findITerm D]
-  lassign [$near getLocation] x y
+  lassign [$load getAvgXY] - x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
   return $latch
@@ -345,18 +346,18 @@ proc scan_stitch { description } {
       $partition_in disconnect
       set source [first_source $port_in]
       set last [stitch $ahead $source]
-      set entry [lockup_latch scan_lockup_entry_$i $last $clock_net [lindex $ahead end]]
+      set entry [lockup_latch scan_lockup_entry_$i $last $clock_net $partition_in]
       join_pins [$entry findITerm Q] $partition_in
 
       # Partition chain, a lockup latch, then the spine behind it
       $partition_out disconnect
-      set exit [lockup_latch scan_lockup_exit_$i $partition_out $clock_net [lindex $behind 0]]
+      set exit [lockup_latch scan_lockup_exit_$i $partition_out $clock_net [[lindex $behind 0] findITerm SI]]
       set last [stitch $behind [$exit findITerm Q]]
 
       # Configuration registers behind a lockup latch
       set segments [list [names_of $ahead] [$entry getName] [$partition getName] [$exit getName] [names_of $behind]]
       if { [llength $config] } {
-        set cross [lockup_latch scan_lockup_config_$i $last $clock_net [lindex $behind end]]
+        set cross [lockup_latch scan_lockup_config_$i $last $clock_net [[lindex $config 0] findITerm SI]]
         set last [stitch $config [$cross findITerm Q]]
         lappend segments [$cross getName] [names_of $config]
       }

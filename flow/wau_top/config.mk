@@ -65,10 +65,14 @@ export MEMORY_CLOCK_PINS = clk rclk wclk
 export MEMORY_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 40
+# Leaf clusters of 12 sinks within 30 um, because clusters of 20 within 40 um left far registers at 132 ps of
+# clock slew at the typical corner.
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 30
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Timing repair margins
+# Hold gets 25 ps, because the station input paths lost about 35 ps of hold between global and detailed routing
+# (run 24).
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 25
