@@ -212,6 +212,71 @@ foreach clock [all_clocks] {
     $latency $target]
 }
 
+# Delay the early clock gates toward the mean register latency
+# Each gate's subtree is balanced on its own, and in run 24 the gated groups of clk ended 635 to 755 ps from the
+# root, which put the port registers up to 76 ps from their mean. Buffers at a gate's clock input raise all of
+# its registers together, so only groups earlier than the mean by more than the margin are moved. Later groups
+# stay, because the tree can't be made faster here.
+proc gate_sinks { gate } {
+  set pins {}
+  foreach leaf [clock_leaves [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]] } {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+if { [info exists ::env(GATE_BALANCE_MARGIN)] } {
+  estimate_parasitics -placement
+  set target [mean_latency [register_clock_pins clk]]
+  set step $::env(GATE_BALANCE_STEP)
+  set moved 0
+  set added 0
+  foreach gate [$block getInsts] {
+    if { ![string match ICG* [[$gate getMaster] getName]] || [clock_root [$gate findITerm CLK]] != "clk" } {
+      continue
+    }
+    set pins [gate_sinks $gate]
+    if { ![llength $pins] } {
+      continue
+    }
+    set latency [mean_latency $pins]
+    set count [expr { int(($target - $latency) / $step) }]
+    if { $target - $latency <= $::env(GATE_BALANCE_MARGIN) || $count < 1 } {
+      continue
+    }
+
+    # Put a chain of buffers between the gate's clock pin and its net
+    set clock_pin [$gate findITerm CLK]
+    set source [$clock_pin getNet]
+    lassign [$clock_pin getAvgXY] found x y
+    for { set i 0 } { $i < $count } { incr i } {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] \
+        gate_delay_buffer_${added}]
+      set output [odb::dbNet_create $block gate_delay_net_${added}]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set source $output
+      incr added
+    }
+    $clock_pin disconnect
+    $clock_pin connect $source
+    incr moved
+    puts [format "Clock gate %s: %d registers at %.1f ps against %.1f ps, %d buffers" [$gate getName] \
+      [llength $pins] $latency $target $count]
+  }
+  estimate_parasitics -placement
+  puts [format "Clock gates delayed: %d, with %d buffers; mean register latency %.1f ps" $moved $added \
+    [mean_latency [register_clock_pins clk]]]
+}
+
 # Legalize the tree
 detailed_placement
 set_propagated_clock [all_clocks]

@@ -70,6 +70,10 @@ export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 30
 export MIN_CLK_ROUTING_LAYER = M4
+# Gated groups more than 20 ps ahead of the mean register latency get a root buffer for each 18 ps, about the
+# delay of one at the slow corner.
+export GATE_BALANCE_MARGIN = 20
+export GATE_BALANCE_STEP = 18
 
 # Timing repair margins
 # Hold gets 25 ps, because the station input paths lost about 35 ps of hold between global and detailed routing
