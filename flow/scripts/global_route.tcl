@@ -14,7 +14,12 @@ read_constraints $::env(SDC_FILE)
 report_stage 5_1_grt_before_repair
 
 # Repair slew, setup and hold with global routing parasitics
-repair_design
+# A level may set a slew margin, because the extracted layout can show more slew than these estimates.
+set design_args {}
+if { [info exists ::env(SLEW_MARGIN)] } {
+  lappend design_args -slew_margin $::env(SLEW_MARGIN)
+}
+repair_design {*}$design_args
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0
 global_route -start_incremental

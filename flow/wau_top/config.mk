@@ -76,6 +76,9 @@ export GATE_BALANCE_MARGIN = 20
 export GATE_BALANCE_STEP = 18
 
 # Timing repair margins
+# Slew is repaired to 30% under the limit after global routing, because run 24's extracted layout put 334 nets
+# at up to 499 ps against 320 ps at SS, most of them long spine-to-partition nets that the estimate had passed.
+export SLEW_MARGIN = 30
 # Hold gets 25 ps, because the station input paths lost about 35 ps of hold between global and detailed routing
 # (run 24).
 export SETUP_SLACK_MARGIN = 10
