@@ -65,10 +65,10 @@ export MEMORY_CLOCK_PINS = clk rclk wclk
 export MEMORY_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-# Leaf clusters of 12 sinks within 30 um, because clusters of 20 within 40 um left far registers at 132 ps of
-# clock slew at the typical corner.
-export CTS_CLUSTER_SIZE = 12
-export CTS_CLUSTER_DIAMETER = 30
+# Clusters of 12 sinks within 30 um (run 27) made the register tree about 90 ps later against the partitions'
+# clock pins, which left -72 ps of hold from the partitions' outputs after the tree, so clusters stay at 20.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
 export MIN_CLK_ROUTING_LAYER = M4
 # Gated groups more than 20 ps ahead of the mean register latency get a root buffer for each 18 ps, about the
 # delay of one at the slow corner.
@@ -79,7 +79,6 @@ export GATE_BALANCE_STEP = 18
 # Slew is repaired to 30% under the limit after global routing, because run 24's extracted layout put 334 nets
 # at up to 499 ps against 320 ps at SS, most of them long spine-to-partition nets that the estimate had passed.
 export SLEW_MARGIN = 30
-# Hold gets 25 ps, because the station input paths lost about 35 ps of hold between global and detailed routing
-# (run 24).
+# A hold margin of 25 ps (run 27) gave 10,880 endpoints to repair after the tree, so it stays at 10 ps.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 10
