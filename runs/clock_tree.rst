@@ -40,3 +40,25 @@ views the core clock's registers came out at about 750 ps while ``cfg_clk``'s we
 every path between the two clocks lost up to 500 ps. ``flow/scripts/cts.tcl`` now delays ``cfg_clk``'s root by
 the tree's own buffer until its registers' mean latency is within 10 ps of ``clk``'s (24 buffers in run 22:
 675.2 ps against 678.9 ps).
+
+Run 27
+------
+
+Run 27 built the top again from the floorplan on run 23's partition views with four changes to the tree: a
+``BUFx12f`` at each partition's clock pin (the pins had up to 120 ps of slew at typical in run 24), clock gates
+whose registers ran more than 20 ps ahead of the mean register latency delayed by one root buffer for each
+18 ps (14 gates, 18 buffers), leaf clusters of 12 sinks within 30 um in place of 20 within 40 um, and 25 ps of
+hold margin in place of 10 ps. The configuration clock needed 28 delay buffers (741.8 ps against 739.4 ps).
+
+The smaller clusters made the register tree deeper. Its gated groups ended 674 to 841 ps from the root (slow
+corner, placement parasitics) against 635 to 755 ps in run 24, while the partitions' pins moved little, so
+the paths from the partitions' outputs into the drain lost about 90 ps of hold: after the tree, the worst hold
+was -72.5 ps at the fast corner (``u_partition_ne/result_tag[7]`` to ``u_drain.input_tag[15]``), and with
+25 ps of margin the hold repair found 10,880 endpoints and stopped short of its margin after 723 buffers
+(RSZ-0064). After global routing (no overflow) setup was -42.5 ps and hold -80.8 ps; the repair then fixed
+472 slew violations with the 30% margin and ran setup and hold repair on 167 and 1,441 endpoints, and OpenROAD
+crashed (signal 11) in the incremental global route that follows, after 1,001 GRT-0304 warnings on the nets of
+the new buffers. Run 27 has no routed result.
+
+Run 28 starts again from run 27's detailed placement with clusters of 20 within 40 um and 10 ps of hold
+margin, and keeps the partition clock buffers, the gate balancing and the slew margin.

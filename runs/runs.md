@@ -36,6 +36,7 @@ taps, except where marked.
 | 24 | wau_top | 28,054 | run 22's global route, detailed route again (0 markers after 1 h 36 min on 8 threads), threshold-voltage ECO (243 swaps), GDS, whole sign-off: every item of 21 checks passes (most failed only on stale pending rows), structure and crossings pass after new configuration entries, slack, clocks, electrical, ir, rtl, equiv and macros open | +3.3 (sign-off -165.8) | 0.0 | -39.2 (sign-off -21.5) | 0 | 0 | 94,082 with the partitions | 39,417 | top_first_signoff.rst, signoff_wau_top.txt, flat_timing_run24.txt |
 | 25 | wau_top | 28,054 | run 24's swaps plus a buffer phase (1,789 hold and clock buffers), stopped in the third detailed-route iteration by DRT-1231 (no access point for a scan input beside a new buffer) | | | | | 910 after the second iteration | | | top_first_signoff.rst |
 | 26 | wau_top | 28,054 | as run 25, with the nets of the cells beside each new buffer routed again; started in a scratch folder and stopped unfinished to land this state, so it has no figure | | | | | | | | top_first_signoff.rst |
+| 27 | wau_top | 28,054 (run 24's netlist) | global_route, stopped: OpenROAD crashed (signal 11) in the incremental global route after the repair, with 1,001 GRT-0304 warnings on new buffers' nets; from floorplan on run 23's partition views, with lockups placed at their loads, a buffer at each partition clock pin, clock gates balanced to the mean, clusters of 12 within 30 um, 25 ps hold margin and a 30% slew margin | -42.5 at global_route before repair (+4.9 at cts) | -1,430.8 | -80.8 (-72.5 at cts, partition outputs into the drain) | 0 before repair | | | | clock_tree.rst |
 
 The routed figures of runs 16 and 18 come from the flow's own extraction, which then took every via as ideal
 (``runs/timing_eco.rst``); from run 23 it uses the platform's via resistance and equals sign-off's. Their hold figure is a scan input
