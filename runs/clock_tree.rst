@@ -50,15 +50,20 @@ whose registers ran more than 20 ps ahead of the mean register latency delayed b
 18 ps (14 gates, 18 buffers), leaf clusters of 12 sinks within 30 um in place of 20 within 40 um, and 25 ps of
 hold margin in place of 10 ps. The configuration clock needed 28 delay buffers (741.8 ps against 739.4 ps).
 
-The smaller clusters made the register tree deeper. Its gated groups ended 674 to 841 ps from the root (slow
-corner, placement parasitics) against 635 to 755 ps in run 24, while the partitions' pins moved little, so
-the paths from the partitions' outputs into the drain lost about 90 ps of hold: after the tree, the worst hold
-was -72.5 ps at the fast corner (``u_partition_ne/result_tag[7]`` to ``u_drain.input_tag[15]``), and with
-25 ps of margin the hold repair found 10,880 endpoints and stopped short of its margin after 723 buffers
-(RSZ-0064). After global routing (no overflow) setup was -42.5 ps and hold -80.8 ps; the repair then fixed
-472 slew violations with the 30% margin and ran setup and hold repair on 167 and 1,441 endpoints, and OpenROAD
-crashed (signal 11) in the incremental global route that follows, after 1,001 GRT-0304 warnings on the nets of
-the new buffers. Run 27 has no routed result.
+The register tree came out about 60 ps later than run 24's: its gated groups ended 674 to 841 ps from the root
+(slow corner, placement parasitics) against 635 to 755 ps. Run 28, with run 24's clusters, gives the same 674
+to 841 ps, so the clusters are not the cause. Run 23's partition views carry a longer insertion delay than run
+18's (372.8 ps against 326 ps for the slow maximum), because they were written from the extracted layout with
+the via resistance, and the tree is balanced against it.
 
-Run 28 starts again from run 27's detailed placement with clusters of 20 within 40 um and 10 ps of hold
-margin, and keeps the partition clock buffers, the gate balancing and the slew margin.
+With 25 ps of margin the hold repair after the tree found 10,880 endpoints and stopped short of its margin
+after 723 buffers (RSZ-0064), leaving -72.5 ps at the fast corner (``u_partition_ne/result_tag[7]`` to
+``u_drain.input_tag[15]``). After global routing (no overflow) setup was -42.5 ps and hold -80.8 ps; the repair
+then fixed 472 slew violations with the 30% margin and ran setup and hold repair on 167 and 1,441 endpoints,
+and OpenROAD crashed (signal 11) in the incremental global route that follows, after 1,001 GRT-0304 warnings
+on the nets of the new buffers. Run 27 has no routed result.
+
+Run 28 starts again from run 27's detailed placement with 10 ps of hold margin and, since the cause was not
+known when it started, run 24's clusters of 20 within 40 um; it keeps the partition clock buffers, the gate
+balancing and the slew margin. After its tree the hold repair inserted 1,988 buffers for 3,823 endpoints and
+left +8.3 ps of hold and +2.3 ps of setup (flow's own figures, placement parasitics).

@@ -65,8 +65,7 @@ export MEMORY_CLOCK_PINS = clk rclk wclk
 export MEMORY_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-# Clusters of 12 sinks within 30 um (run 27) made the register tree about 90 ps later against the partitions'
-# clock pins, which left -72 ps of hold from the partitions' outputs after the tree, so clusters stay at 20.
+# Leaf clusters of 20 sinks within 40 um, as in run 24.
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export MIN_CLK_ROUTING_LAYER = M4
