@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Idle standard-cell power against full load
 #
-# Usage: scripts/idle_power.py [--synth] [--windows FILE] [--selftest]
+# Usage: scripts/idle_power.py [--synth] [--windows FILE] [--reuse-activity] [--selftest]
 
 import argparse
 import hashlib
@@ -21,6 +21,7 @@ PERIOD_NS = "0.943"
 SCOPE = "wau_power_tb/bench/dut"
 MACROS = ("fakeram_256x128", "fakeregfile_64x64")
 PARTITIONS = ("u_partition_nw", "u_partition_ne", "u_partition_sw", "u_partition_se")
+LEVELS = ("wau_partition", "wau_top")
 
 # The specification's limit, idle against full load
 LIMIT_PERCENT = 15.0
@@ -49,14 +50,14 @@ def run(command, log, timeout, env=None):
 
 
 def inputs(synthesized):
+    # Return renamed copies of the netlists and parasitics, which the simulation and OpenSTA both read
     if synthesized:
-        netlists = [ROOT / "build" / level / "1_synth.v" for level in ("wau_partition", "wau_top")]
+        netlists = [ROOT / "build" / level / "1_synth.v" for level in LEVELS]
         spefs = None
     else:
-        netlists = [ROOT / "build" / "signoff" / level / "layout" / "final.v"
-                    for level in ("wau_partition", "wau_top")]
+        netlists = [ROOT / "build" / "signoff" / level / "layout" / "final.v" for level in LEVELS]
         spefs = []
-        for level in ("wau_partition", "wau_top"):
+        for level in LEVELS:
             found = [path for corner in ("TT", "TC")
                      for path in [ROOT / "build" / "signoff" / level / "parasitics" / f"{corner}.spef"]
                      if path.is_file()]
@@ -66,7 +67,99 @@ def inputs(synthesized):
     for path in netlists:
         if not path.is_file():
             raise Failure(f"netlist {path} is missing")
-    return netlists, spefs
+    return renamed_inputs(netlists, spefs, BUILD / ("renamed_synth" if synthesized else "renamed"))
+
+
+ESCAPED = re.compile(r"\\(\S+)")
+
+
+def flat_name(name):
+    # Replace the hierarchy divider in a flat name with a period, as synthesis itself names flattened objects
+    # OpenSTA's SAIF reader takes neither a '/' nor a backslash in a name (error 169), so a name such as
+    # clkbuf_0_u_slice/_0565_ cannot be annotated as it stands, escaped or not.
+    return name.replace("/", ".")
+
+
+def rename_netlist(source, target):
+    text = source.read_text()
+    names = set(ESCAPED.findall(text))
+    renamed = {name: flat_name(name) for name in names if "/" in name}
+
+    # Stop on a new name that another object already has
+    # A new name holds a period, so it can only meet an escaped name.
+    owners = {name: name for name in names if name not in renamed}
+    for name, new in sorted(renamed.items()):
+        if new in owners:
+            raise Failure(f"{source}: renaming {name} to {new} collides with {owners[new]}")
+        owners[new] = name
+
+    text = ESCAPED.sub(lambda match: "\\" + renamed.get(match.group(1), match.group(1)), text)
+    target.write_text(text)
+    say(f"{source}: {len(renamed)} names that hold the hierarchy divider renamed into {target}")
+    return set(renamed.values())
+
+
+SPEF_HEADER = re.compile(r"\*(SPEF|DESIGN|DATE|VENDOR|PROGRAM|VERSION|DESIGN_FLOW|DIVIDER|DELIMITER|BUS_DELIMITER|"
+                         r"[TCRL]_UNIT)\b")
+
+
+def rename_spef(source, target, netlist_names):
+    # Rename the same names in the parasitics, where a period is written escaped
+    with open(source) as handle:
+        header = handle.read(4000)
+    divider = re.search(r"^\*DIVIDER (\S)", header, re.M)
+    if not divider:
+        raise Failure(f"{source} gives no *DIVIDER")
+    flat = "\\/" if divider.group(1) == "/" else "/"
+    renamed = set()
+    kept = set()
+    lines = 0
+    section = "header"
+    with open(source) as handle, open(target, "w") as out:
+        for number, line in enumerate(handle, 1):
+            if section == "header" and not SPEF_HEADER.match(line) and line.strip():
+                section = "names" if line.startswith("*NAME_MAP") else "nets"
+            elif section == "names" and line.startswith("*") and not re.match(r"\*\d+ ", line):
+                section = "nets"
+            if section == "header" or line.startswith("//"):
+                out.write(line)
+                continue
+            holds_divider = flat in line
+            if holds_divider:
+                line = line.replace(flat, "\\.")
+                lines += 1
+
+            # Check each renamed entry of the name map against the names renamed in the netlist
+            # The map also names physical cells that the netlist leaves out, so only renamed names are looked up.
+            entry = re.match(r"\*\d+ (\S+)$", line) if section == "names" else None
+            if entry:
+                name = re.sub(r"\\(.)", r"\1", entry.group(1))
+                if not holds_divider:
+                    kept.add(name)
+                elif name in netlist_names:
+                    renamed.add(name)
+                else:
+                    raise Failure(f"{source} line {number}: {name} is not a name renamed in the netlist")
+            out.write(line)
+
+    # Stop on a new name that the parasitics already have
+    collisions = sorted(renamed & kept)
+    if collisions:
+        raise Failure(f"{source}: renamed names collide with names already there ({len(collisions)}, such as "
+                      f"{collisions[0]})")
+    say(f"{source}: {len(renamed)} mapped names and {lines} lines that hold the hierarchy divider renamed into "
+        f"{target}")
+    return target
+
+
+def renamed_inputs(netlists, spefs, out):
+    out.mkdir(parents=True, exist_ok=True)
+    copies = [out / f"{level}.v" for level in LEVELS]
+    known = [rename_netlist(netlist, copy) for netlist, copy in zip(netlists, copies)]
+    if spefs is None:
+        return copies, None
+    return copies, [rename_spef(spef, out / f"{level}.spef", names)
+                    for spef, level, names in zip(spefs, LEVELS, known)]
 
 
 def liberty_files():
@@ -108,7 +201,7 @@ def cell_models(netlists, out):
     return [models, out / "extra_cells.sv"]
 
 
-def build(netlists, out):
+def model(netlists, out):
     out.mkdir(parents=True, exist_ok=True)
     models = cell_models(netlists, out)
     sources = (models + [ROOT / "rtl" / "models" / f"{macro}.sv" for macro in MACROS] + netlists
@@ -116,19 +209,24 @@ def build(netlists, out):
                   SUPPORT_DIR / "wau_power_tb.sv"])
 
     # Trace names that begin with an underscore too, because synthesis names most cells and nets so
-    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-j", "2", "--timescale",
+    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-j", "4", "--timescale",
                "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "wau_power_tb", "-Mdir",
                str(out / "obj"), "-o", "wau_power_tb"] + [str(path) for path in sources]
 
-    # Skip the build when neither a source nor the command has changed, because a gate-level model takes long
     digest = hashlib.sha256(" ".join(command).encode())
     for path in sources:
         digest.update(path.read_bytes())
+    return command, digest.hexdigest()
+
+
+def build(netlists, out):
+    # Skip the build when neither a source nor the command has changed, because a gate-level model takes long
+    command, digest = model(netlists, out)
     stamp = out / "sources.sha256"
     binary = out / "obj" / "wau_power_tb"
-    if binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():
+    if binary.is_file() and stamp.is_file() and stamp.read_text() == digest:
         say(f"gate-level model in {out} is up to date")
-        return binary
+        return binary, digest
 
     say(f"building the gate-level model with Verilator into {out}")
     shutil.rmtree(out / "obj", ignore_errors=True)
@@ -140,8 +238,8 @@ def build(netlists, out):
     for path in (out / "obj").iterdir():
         if path != binary:
             path.unlink()
-    stamp.write_text(digest.hexdigest())
-    return binary
+    stamp.write_text(digest)
+    return binary, digest
 
 
 def read_windows(*paths):
@@ -236,48 +334,6 @@ def walk(path):
         raise Failure(f"{path} ends inside a block")
 
 
-def saif_name(name):
-    # A flat instance name may hold the hierarchy divider, as the clock buffers inside the partition do
-    # (clkbuf_0_u_slice/_0565_), and the SAIF reader would split it there, so the divider is escaped. The reader
-    # takes a net's name as it stands (u_slice/u_accumulator/net3950) and stops on an escaped one.
-    return re.sub(r"(?<!\\)/", r"\\/", name)
-
-
-def instance_line(line):
-    # Escape the divider in the name of an (INSTANCE line; other lines stay as they are
-    text = line.strip()
-    if not text.startswith("(INSTANCE"):
-        return line
-    indent = line[:len(line) - len(line.lstrip())]
-    rest = text.split(None, 2)
-    return f"{indent}(INSTANCE {saif_name(rest[1])}{' ' + rest[2] if len(rest) > 2 else ''}\n"
-
-
-def normalize(path, target):
-    # Write a window's activity without the nets and instances whose flat names hold the divider: OpenSTA's SAIF
-    # reader stops on them, escaped or not (error 169). Their pins count as unannotated.
-    dropped_nets = 0
-    dropped_instances = 0
-    skip_depth = 0
-    with open(path) as source, open(target, "w") as handle:
-        for line in source:
-            text = line.strip()
-            if skip_depth:
-                skip_depth += text.count("(") - text.count(")")
-                continue
-            if text.startswith("(INSTANCE") and "/" in text.split()[1]:
-                dropped_instances += 1
-                skip_depth = text.count("(") - text.count(")")
-                continue
-            net = NET.match(text)
-            if net and "/" in net.group(1):
-                dropped_nets += 1
-                continue
-            handle.write(line)
-    say(f"{path.name}: {dropped_nets} nets and {dropped_instances} instances whose names hold the divider are left out")
-    return target
-
-
 def difference(early, late, window, duration):
     # Keep only the design's own instances, each net with the change between the two dumps
     with open(late) as handle:
@@ -295,15 +351,11 @@ def difference(early, late, window, duration):
                 continue
             if line.startswith("(DURATION"):
                 line = f"(DURATION {duration})\n"
-            if kind == "instance":
-                line = instance_line(line)
             if key:
                 low, high, toggles = (now - then for now, then in zip(values, before.get(key, (0, 0, 0))))
                 if min(low, high, toggles) < 0 or abs(low + high - duration) > 1:
                     raise Failure(f"{early} and {late} disagree on {key}")
                 name = NET.match(line.strip()).group(1)
-                if "/" in name:
-                    continue
                 indent = line[:len(line) - len(line.lstrip())]
                 line = f"{indent}({name} (T0 {low}) (T1 {high}) (TZ 0) (TX 0) (TB 0) (TC {toggles}))\n"
                 nets += 1
@@ -344,7 +396,8 @@ def power(netlists, spefs, activity, log):
     return float(cells.group(2)), float(macros.group(2)), annotated
 
 
-def measure(synthesized, windows_file=None, out=BUILD / "run", netlists=None, reuse=False):
+def measure(synthesized, windows_file=None, out=None, netlists=None, reuse=False):
+    out = out or BUILD / ("run_synth" if synthesized else "run")
     if netlists is None:
         netlists, spefs = inputs(synthesized)
     else:
@@ -352,23 +405,31 @@ def measure(synthesized, windows_file=None, out=BUILD / "run", netlists=None, re
         missing = [str(path) for path in netlists if not path.is_file()]
         if missing:
             raise Failure(f"netlist {missing[0]} is missing")
+        netlists, _ = renamed_inputs(netlists, None, out / "renamed")
     out.mkdir(parents=True, exist_ok=True)
+    model_dir = BUILD / ("model_synth" if synthesized else "model_final")
+    stamp = out / "model.sha256"
     if reuse:
-        # Take the windows and their activity from the last run in the same folder
+        # Take the windows and their activity from the last run in the same folder, made by the same model
+        _, digest = model(netlists, model_dir)
+        if not stamp.is_file() or stamp.read_text().strip() != digest:
+            raise Failure(f"the activity in {out} was not written by the current gate-level model "
+                          f"({stamp} is missing or differs), so run without --reuse-activity")
         log = out / "workload.log"
         if not log.is_file():
             raise Failure(f"no earlier run to reuse: {log} is missing")
         windows = read_windows(log, windows_file) if windows_file else read_windows(log)
         activity = {}
         for name in windows:
-            saif = out / f"{name}.saif"
-            if not saif.is_file():
-                raise Failure(f"no earlier run to reuse: {saif} is missing")
-            activity[name] = normalize(saif, out / f"{name}.reused.saif")
+            activity[name] = out / f"{name}.saif"
+            if not activity[name].is_file():
+                raise Failure(f"no earlier run to reuse: {activity[name]} is missing")
         say(f"reusing the windows and activity of the earlier run in {out}")
     else:
-        binary = build(netlists, BUILD / ("model_synth" if synthesized else "model_final"))
+        binary, digest = build(netlists, model_dir)
+        stamp.unlink(missing_ok=True)
         windows, activity = simulate(binary, out, windows_file)
+        stamp.write_text(digest)
 
     results = {}
     for name in ("busy", "idle"):
@@ -418,6 +479,22 @@ def selftest(synthesized):
     missing = [BUILD / "selftest" / "missing" / "wau_partition.v", BUILD / "selftest" / "missing" / "wau_top.v"]
     rejected.append(expect_failure("missing netlist", lambda: measure(
         synthesized, None, BUILD / "selftest" / "missing", missing)))
+
+    # Rename a netlist in which two flat names become one
+    collision = CASES / "divider_collision.v"
+    rejected.append(expect_failure(collision.name, lambda: rename_netlist(
+        collision, BUILD / "selftest" / collision.name)))
+
+    # Rename parasitics with a flat name that the netlist lacks, then with one that meets a name already there
+    spef = CASES / "divider_collision.spef"
+    rejected.append(expect_failure(f"{spef.name}, netlist without the name", lambda: rename_spef(
+        spef, BUILD / "selftest" / spef.name, set())))
+    rejected.append(expect_failure(f"{spef.name}, netlist with the name", lambda: rename_spef(
+        spef, BUILD / "selftest" / spef.name, {"u_slice._0565_", "clkbuf_0_u_slice._0565_"})))
+
+    # Reuse activity that an earlier gate-level model wrote
+    stale = CASES / "stale_activity"
+    rejected.append(expect_failure(stale.name, lambda: measure(synthesized, None, stale, reuse=True)))
 
     if all(rejected) and len(rejected) >= 3:
         print(f"IDLE POWER SELFTEST PASS: {len(rejected)} bad inputs rejected")

@@ -41,7 +41,7 @@ and the SDC's uncertainty. Figures that rest on the memories' typical-only or ab
 | Partition utilization | 54% | 54.0% at the floorplan, 57.4% after routing | `scripts/measure_floorplan.sh`, run 18 |
 | Channels between partitions | <= 12 um | 10.15 um, no cells in them | run 22, `scripts/measure_floorplan.sh` |
 | SLVT share | <= 28% at each level | partition 0.81% (run 23), top 1.06% (run 24), final databases | `scripts/slvt_share.py` |
-| Idle standard-cell power | <= 15% of full load | not measured on the final netlists: OpenSTA's SAIF reader stops on the 125,772 flat net names and 126,980 instance names of the partition that hold the hierarchy divider (leaving them out annotates 32.7% of pins, under the 95% floor; `signoff/pending`); 3.6% on the synthesized netlists (no tree, no parasitics) | `scripts/idle_power.py` |
+| Idle standard-cell power | <= 15% of full load | 7.5% (8.164 mW idle against 109.440 mW busy, typical corner, final netlists with parasitics, 100% of pins annotated; names holding the hierarchy divider are renamed in copies, `runs/idle_power_names.rst`) | `scripts/idle_power.py` on runs 23 and 24 |
 | Static IR drop | <= 1% partition, 2% top | partition 0.37% (estimate, run 23); top 2.13% on VDD and 2.02% on VSS at the bitmap memory (estimate, run 24) | sign-off ir |
 | Clock slew at TT | <= 60 ps | partition within the limit (run 23); top 132.2 ps on 45 of 6,980 clock pins (run 24) | sign-off clocks |
 | Scan | 2 chains a partition, 8 at the top | shift simulation passes on every chain of both final databases (runs 23 and 24) | `scripts/scan_shift.sh` |
