@@ -74,6 +74,8 @@ The scan flops replace the plain flops at the floorplan stage, so that placement
 stitched after global placement, in the order described in :doc:`spec` under Scan, and each chain is written to
 ``build/LEVEL/scan_chains.json`` for the shift simulation. ASAP7 has no working scan replacement in the
 flow, so ``flow/scripts/scan.tcl`` edits the database directly and keeps every register's instance name.
+Each lockup latch is placed at the pin that it drives (a partition's scan input or the first register behind
+it), because that pin gets only half a period in ``func`` mode.
 
 Placement would buffer the scan enable, which has over 4,000 loads in a partition and about 7,000 at the top,
 as one chain more than 1 ns deep. The scan nets are therefore kept out of placement's timing and buffering,
@@ -105,6 +107,11 @@ The trees are built from this plan rather than the tool's defaults.
        above their nearest leaf
    * - configuration clock
      - a chain of root buffers brings its registers to the core clock's mean latency
+   * - partition clock pins
+     - a ``BUFx12f`` at each pin, driven from the leaf net that the tree gave the pin
+   * - clock gates
+     - at the top, a gate whose registers are more than 20 ps ahead of the mean register latency gets one root
+       buffer at its clock input for each 18 ps
 
 In the partition the tree starts at the clock pin near the middle of the spine edge and branches behind the
 two root gates. The memories are taken off the clock first, because the tree builder would otherwise give
