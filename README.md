@@ -17,7 +17,7 @@ ECO of 34 threshold-voltage swaps) has a whole sign-off run that says SIGNOFF PA
 GDS with scan, its clock tree, detailed routing and a timing ECO, and has a whole sign-off run in both modes:
 every item of 21 checks passes, structure and crossings pass in a run of those two once the configuration
 gained their entries, rtl and equiv pass in a run of those two once the partitions' scan inputs were held at 0 for the comparison, and slack, clocks, electrical, IR drop and macros stay open, each with its figure and cause in `signoff/pending` and `runs/top_first_signoff.rst`. Flat timing across both levels
-misses at SS and FF. A buffer ECO of the top (run 25) stopped in detailed routing on a pin-access fault (DRT-1231), and its successor (run 26) was stopped unfinished. The RTL is frozen
+misses at SS and FF. A buffer ECO of the top (run 25) stopped in detailed routing on a pin-access fault (DRT-1231), and its successor (run 26) was stopped unfinished. Run 28 rebuilds the top on run 23's partition views with the lockup latches placed at their loads, a buffer at each partition's clock pin, early clock gates delayed to the mean and a slew margin after global routing; it is routed with no markers (-4.0 ps setup, -30.5 ps hold in the flow's own extraction, against -26.2 ps and -48.4 ps for run 24), and its timing ECO, GDS and sign-off follow. The RTL is frozen
 at commit 8e141ea (`runs/rtl_freeze.rst`).
 
 ## Targets
