@@ -11,7 +11,7 @@ Its 243 swaps brought setup to +3.3 ps and hold to -39.2 ps; 52 clock pins staye
 routed on run 18's partition abstract; its sign-off read run 23's partition views.
 
 ``signoff run signoff/wau_top.toml --record`` (whole, both modes, all corners; excerpt in
-``runs/signoff_wau_top.txt``):
+``runs/signoff_wau_top_run24.txt``):
 
 * Every item passes in lock, size, design, bench, coverage, mutants, goals, placement, parasitics, corners, grid,
   gatesim, power (141.4 mW with the four partitions, an estimate), exceptions, constrained, sdc, routing, lvs,

@@ -10,14 +10,16 @@ logic is the spine (input stations, scatter, window generator, mask unit, bitmap
 crossbar, result drain and the AXI4-Lite registers).
 
 ![The partition after detailed routing (run 18)](runs/wau_partition_routed.png)
-![The top after detailed routing and its timing ECO (run 24)](runs/wau_top_routed.png)
+![The top after detailed routing and its timing ECO (run 28)](runs/wau_top_routed.png)
 
 **Status: the partition is signed off; the top is not.** The partition (run 23: run 18's layout with a timing
-ECO of 34 threshold-voltage swaps) has a whole sign-off run that says SIGNOFF PASS. The top (run 24) is built to
-GDS with scan, its clock tree, detailed routing and a timing ECO, and has a whole sign-off run in both modes:
-every item of 21 checks passes, structure and crossings pass in a run of those two once the configuration
-gained their entries, rtl and equiv pass in a run of those two once the partitions' scan inputs were held at 0 for the comparison, and slack, clocks, electrical, IR drop and macros stay open, each with its figure and cause in `signoff/pending` and `runs/top_first_signoff.rst`. Flat timing across both levels
-misses at SS and FF. A buffer ECO of the top (run 25) stopped in detailed routing on a pin-access fault (DRT-1231), and its successor (run 26) was stopped unfinished. Run 28 rebuilds the top on run 23's partition views with the lockup latches placed at their loads, a buffer at each partition's clock pin, early clock gates delayed to the mean and a slew margin after global routing; it is routed with no markers (-4.0 ps setup, -30.5 ps hold in the flow's own extraction, against -26.2 ps and -48.4 ps for run 24), and its timing ECO, GDS and sign-off follow. The RTL is frozen
+ECO of 34 threshold-voltage swaps) has a whole sign-off run that says SIGNOFF PASS. The top (run 28, on run 23's
+partition views) is built to GDS with scan, its clock tree, detailed routing with no markers and a timing ECO of
+144 threshold-voltage swaps, and has a whole sign-off run in both modes: 24 checks pass, setup among them
+(+2.55 ps at SS), and what stays open is hold on 17 to 36 station input paths (-14.1 ps at FF), signal slew
+(56 pins at SS, 38 at TT, 88 at FF over 320 ps), clock slew (169.1 ps on 42 pins at TT), port skew (92.2 ps on 2
+registers at SS) and IR drop (2.12%, an estimate), each with its figure and cause in `signoff/pending` and
+`runs/top_run28.rst`. Flat timing across both levels misses at SS and FF. The RTL is frozen
 at commit 8e141ea (`runs/rtl_freeze.rst`).
 
 ## Targets
@@ -28,23 +30,23 @@ and the SDC's uncertainty. Figures that rest on the memories' typical-only or ab
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, WNS >= 0 | partition +2.84 ps; top -165.8 ps on 6 endpoints, all scan paths in func mode from config lockup latches (+3.3 ps in the ECO's own report, which leaves the scan inputs' setup to shift mode) | partition run 23, top run 24 sign-off |
-| Hold at FF | >= 0 | partition +6.97 ps (estimate where a path meets a memory); top -21.5 ps on 57 station input paths | same |
-| Shift mode | 10 ns, hold included | partition passes; top setup +4.36 ns, hold -21.5 ps on the same station input paths as in func | same |
-| Flat timing at SS and FF | closes across both levels | SS setup -244.5 ps (scan paths in func mode from the entry lockups into the partitions), SS hold -28.4 ps, FF hold -26.0 ps, FF setup +23.3 ps | `scripts/flat_timing.sh` on runs 23 and 24, `runs/flat_timing_run24.txt` |
+| Core clock, setup at SS | 943 ps, WNS >= 0 | partition +2.84 ps; top +2.55 ps (TT +115.1 ps, FF +168.6 ps) | partition run 23, top run 28 sign-off |
+| Hold at FF | >= 0 | partition +6.97 ps (estimate where a path meets a memory); top -14.1 ps on 17 station input paths (SS -11.7 ps on 36, TT -6.4 ps on 6) | same |
+| Shift mode | 10 ns, hold included | partition passes; top setup +4.42 ns, hold on the same station input paths as in func (-14.1 ps at FF) | same |
+| Flat timing at SS and FF | closes across both levels | SS setup -76.3 ps (scan paths in func mode from the entry lockups into the partitions), SS hold -56.0 ps, FF hold -41.1 ps (station input paths, with the port budgets counted from a partition register when read flat), FF setup +136.2 ps | `scripts/flat_timing.sh` on runs 23 and 28, `runs/flat_timing_run28.txt` |
 | Sustained rate | >= 75% of peak (3.0 keys per cycle at 16 lanes) | 3.115 keys per cycle, 77.9% (bench `+test=workload`) | sign-off bench |
 | Read latency | <= 8 cycles, equal for near and far banks | 6 cycles; the latency assertions were evaluated on all 12,883 cycles after reset | `scripts/measure_latency.py` |
 | Bank arbitration | one cycle, round robin | the arbiter assertions ran in all 8 arbiters, with 7,028 request-cycles waiting | `scripts/measure_latency.py` |
 | Coverage | 90% of lines and branches | top 100% and 100%, partition 98.9% and 99.1% | sign-off coverage, in CI |
 | Partition cells | about 26,000 (ceiling 78,000) | 35,089 at synthesis, 40,314 placed (LANES 16) | runs 18 and 23 |
-| Spine cells | about 17,000 (ceiling 51,000) | 28,054 at synthesis, 39,417 placed | run 24 |
+| Spine cells | about 17,000 (ceiling 51,000) | 28,054 at synthesis, 39,202 placed | run 28 |
 | Partition utilization | 54% | 54.0% at the floorplan, 57.4% after routing | `scripts/measure_floorplan.sh`, run 18 |
 | Channels between partitions | <= 12 um | 10.15 um, no cells in them | run 22, `scripts/measure_floorplan.sh` |
-| SLVT share | <= 28% at each level | partition 0.81% (run 23), top 1.06% (run 24), final databases | `scripts/slvt_share.py` |
+| SLVT share | <= 28% at each level | partition 0.81% (run 23), top 0.84% (run 28), final databases | `scripts/slvt_share.py` |
 | Idle standard-cell power | <= 15% of full load | 7.5% (8.164 mW idle against 109.440 mW busy, typical corner, final netlists with parasitics, 100% of pins annotated; names holding the hierarchy divider are renamed in copies, `runs/idle_power_names.rst`) | `scripts/idle_power.py` on runs 23 and 24 |
-| Static IR drop | <= 1% partition, 2% top | partition 0.37% (estimate, run 23); top 2.13% on VDD and 2.02% on VSS at the bitmap memory (estimate, run 24) | sign-off ir |
-| Clock slew at TT | <= 60 ps | partition within the limit (run 23); top 132.2 ps on 45 of 6,980 clock pins (run 24) | sign-off clocks |
-| Scan | 2 chains a partition, 8 at the top | shift simulation passes on every chain of both final databases (runs 23 and 24) | `scripts/scan_shift.sh` |
+| Static IR drop | <= 1% partition, 2% top | partition 0.37% (estimate, run 23); top 2.12% on VDD and 2.01% on VSS at the bitmap memory (estimate, run 28) | sign-off ir |
+| Clock slew at TT | <= 60 ps | partition within the limit (run 23); top 169.1 ps on 42 of 6,980 clock pins (run 28) | sign-off clocks |
+| Scan | 2 chains a partition, 8 at the top | shift simulation passes on every chain of both final databases (runs 23 and 28) | `scripts/scan_shift.sh` |
 
 ## Using the repository
 
