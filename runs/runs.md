@@ -37,7 +37,7 @@ taps, except where marked.
 | 25 | wau_top | 28,054 | run 24's swaps plus a buffer phase (1,789 hold and clock buffers), stopped in the third detailed-route iteration by DRT-1231 (no access point for a scan input beside a new buffer) | | | | | 910 after the second iteration | | | top_first_signoff.rst |
 | 26 | wau_top | 28,054 | as run 25, with the nets of the cells beside each new buffer routed again; started in a scratch folder and stopped unfinished to land this state, so it has no figure | | | | | | | | top_first_signoff.rst |
 | 27 | wau_top | 28,054 (run 24's netlist) | global_route, stopped: OpenROAD crashed (signal 11) in the incremental global route after the repair, with 1,001 GRT-0304 warnings on new buffers' nets; from floorplan on run 23's partition views, with lockups placed at their loads, a buffer at each partition clock pin, clock gates balanced to the mean, clusters of 12 within 30 um, 25 ps hold margin and a 30% slew margin | -42.5 at global_route before repair (+4.9 at cts) | -1,430.8 | -80.8 (-72.5 at cts, partition outputs into the drain) | 0 before repair | | | | clock_tree.rst |
-| 28 | wau_top | 28,054 (run 24's netlist) | run 27's detailed placement, tree again with clusters of 20 within 40 um and 10 ps hold margin, global route with the 30% slew margin, detailed route to 0 markers and 0 antenna violations in 2 h 12 min on 8 threads, threshold-voltage ECO (144 swaps), GDS, whole sign-off: 24 checks pass, setup closes, hold, signal and clock slew, port skew and IR drop open | +2.55 (sign-off +2.55) | 0.0 | -20.8 (sign-off -14.1) | 0 | 0 | 123,490 die with the partitions | 39,202 | top_run28.rst, signoff_wau_top.txt, flat_timing_run28.txt |
+| 28 | wau_top | 28,054 (run 24's netlist) | run 27's detailed placement, tree again with clusters of 20 within 40 um and 10 ps hold margin, global route with the 30% slew margin, detailed route to 0 markers and 0 antenna violations in 2 h 12 min on 8 threads, threshold-voltage ECO (144 swaps), GDS, whole sign-off: 24 checks pass, setup closes, hold, signal and clock slew, port skew and IR drop open | +2.55 (sign-off +2.55) | 0.0 | -20.8 (sign-off -14.1) | 0 | 0 | 94,097 with the partitions | 39,202 | top_run28.rst, signoff_wau_top.txt, flat_timing_run28.txt |
 
 The routed figures of runs 16 and 18 come from the flow's own extraction, which then took every via as ideal
 (``runs/timing_eco.rst``); from run 23 it uses the platform's via resistance and equals sign-off's. Their hold figure is a scan input
