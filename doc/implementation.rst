@@ -29,14 +29,16 @@ one timing view for each corner, which the top reads as a hard macro.
    * - detailed placement
      - legalization and setup repair
    * - clock tree
-     - the tree, memories hung on it, the configuration clock balanced, setup and hold repair
+     - the tree, memories and partition clock pins hung on it through buffers of their own, the configuration
+       clock and the early clock gates balanced, setup and hold repair
    * - global route
-     - routing guides and repair with global-route parasitics
+     - routing guides and repair with global-route parasitics, slew to 30% under the limit at the top
+       because the extracted layout shows more slew than the estimate
    * - detailed route
      - routing, filler cells
    * - timing ECO
-     - threshold-voltage swaps planned with extracted parasitics and applied to the routed database, then
-       clock and hold buffers with incremental routing where misses remain
+     - threshold-voltage swaps planned with extracted parasitics and applied to the routed database; clock and
+       hold buffers with incremental routing only with ``ECO_BUFFERS=1``, which has not yet finished a run
    * - finish
      - final database, DEF and netlist; the GDS is streamed with the kit's cell layouts
 
