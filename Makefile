@@ -27,10 +27,10 @@ orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 orfs_reports = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
 
 # Write a stamp that changes only when the content of its inputs changes
-# $(1) stamp, $(2) input files
+# $(1) stamp, $(2) input files, $(3) settings that the stamp holds besides the cells left out
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ echo '$(DONT_USE)'; sha256sum $(2); } > $(1).new
+	@{ echo '$(DONT_USE)$(if $(3), $(3))'; sha256sum $(2); } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "Inputs of $(notdir $(1:.hash=)) changed"; fi
 endef
 
@@ -118,16 +118,26 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Partition abstract for the top
 # Each timing view is written in a session with only its own corner loaded, because with several corners the
-# fast view would get the slow clock to output.
+# fast view would get the slow clock to output. The timing model carries the longest clock-to-output path at every
+# corner; the fast view, which the top times hold with, is lowered to the shortest paths. Its input pins carry no
+# slew limit, so each view gives them the kit's 320 ps, the limit of the input buffer behind each.
+PARTITION_INPUT_MAX_TRANSITION := 320
 $(BUILD)/wau_partition/abstract.hash: $(BUILD)/wau_partition/final.odb flow/scripts/abstract.tcl \
-  $(STAGE_SCRIPTS) $(LEVEL_INPUTS.wau_partition) FORCE
-	$(call stamp,$@,$(BUILD)/wau_partition/final.odb flow/scripts/abstract.tcl $(STAGE_SCRIPTS) \
-	  $(LEVEL_INPUTS.wau_partition))
+  scripts/finish_views.py $(STAGE_SCRIPTS) $(LEVEL_INPUTS.wau_partition) FORCE
+	$(call stamp,$@,$(BUILD)/wau_partition/final.odb flow/scripts/abstract.tcl scripts/finish_views.py \
+	  $(STAGE_SCRIPTS) $(LEVEL_INPUTS.wau_partition),input max_transition $(PARTITION_INPUT_MAX_TRANSITION))
 
 $(PARTITION_VIEWS) &: $(BUILD)/wau_partition/abstract.hash
 	for corner in slow fast typical; do \
 	  $(call orfs,wau_partition) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner SESSION_CORNERS=$$corner || exit 1; \
+	done
+	python3 scripts/finish_views.py $(BUILD)/wau_partition/wau_partition_fast.lib \
+	  --lower $(BUILD)/wau_partition/wau_partition_fast.min_shift.tsv \
+	  --input-max-transition $(PARTITION_INPUT_MAX_TRANSITION)
+	for corner in slow typical; do \
+	  python3 scripts/finish_views.py $(BUILD)/wau_partition/wau_partition_$$corner.lib \
+	    --input-max-transition $(PARTITION_INPUT_MAX_TRANSITION) || exit 1; \
 	done
 
 .PHONY: wau_partition-abstract

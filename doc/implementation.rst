@@ -60,23 +60,45 @@ across both levels takes from a block's internal hold. A swap that would break t
 plan is written to ``build/LEVEL/eco_changes.tcl`` by a session that has extracted the layout, and applied by a
 second session to the routed database, because extraction drops the router's patches. That session then reads
 the planning session's parasitics (reading a SPEF changes nothing in the database) and buffers what the swaps
-left: a buffer beside the far registers of each clock net still over the slew limit, the root buffer for a
-partition's clock pin, and ``BUFx2`` delay buffers of the R flavour ahead of each endpoint under the hold margin
-whose setup has 30 ps to give, or else ahead of the nearest pin on its hold path whose setup has, one a round
-for up to eight rounds. Output ports are left to their budgets. With
-every old cell locked, the new ones are legalized, the wires of each net that they touch are removed, and global
-and detailed routing run incrementally. Where nothing is left after the swaps, the routed database is saved as it
-is. The buffer phase runs only with ``ECO_BUFFERS=1`` in the environment: its first run on the top stopped in
-detailed routing on a pin that a new buffer had cut off from its old wires (``runs/top_first_signoff.rst``), and
-the nets of the cells beside each new buffer are now routed again as well, and a net whose pin the router finds
-without an access point (DRT-1231) loses its wires and the route starts again, up to eight times. The partition's
-buffer phase routed clean in run 29; the top's, in run 30, met new DRT-1231 pins in its later passes, each
-starting the route again, and was stopped unfinished (``runs/top_run30.rst``). What neither step mends stays in
-the stage's report.
+left: for each clock net still over the slew limit, a buffer of the net's driver's kind beside its far registers,
+or half way to them where they lie over 40 um from the driver (the root buffer for a partition's clock pin); a
+``BUFx4`` of the R flavour half way along each net with a pin over 288 ps of slew at the slow corner, 10% under the
+kit's 320 ps since the new wires are only extracted afterwards; and ``BUFx2`` delay buffers of the R flavour ahead
+of each endpoint under the hold margin whose setup has 30 ps to give, or else ahead of the nearest pin on its hold
+path whose setup has, one a round for up to 20 rounds. Output ports are left to their budgets. With every old cell
+locked, the new ones are legalized two sites clear of their neighbours, the wires of each net on a new or moved
+cell or on a cell within 2 um of a new one are removed, and global and detailed routing run incrementally. A net whose pin the router
+finds without an access point (DRT-1231) loses its wires and the route starts again, up to eight times. Where
+nothing is left after the swaps, the routed database is saved as it is. The buffer phase runs only with
+``ECO_BUFFERS=1`` in the environment, which both levels' configurations now set. In runs 25 and 30 the top's
+buffer phase stopped on DRT-1231 at pins beside its new buffers (``runs/top_first_signoff.rst``, ``runs/top_run30.rst``):
+``insert_buffer`` appends a number to the name that it is given, so the padding that was meant to keep each new
+buffer two sites clear was set on no cell. The new cells are now found by comparing the placement with a snapshot
+taken before the phase. What neither step mends stays in the stage's report.
 
 ``make LEVEL-STAGE`` runs a level up to a stage, and each stage starts from the saved database of the one
 before. A stage runs again only when the content of its inputs changes. ``make`` builds both levels to GDS, and
 ``make signoff`` runs the sign-off command on both levels and then the project's own checks.
+
+Partition views
+---------------
+
+``flow/scripts/abstract.tcl`` writes the partition's layout abstract and one timing view for each corner from its
+final database, each corner in a session of its own, because with several corners loaded the fast view would get
+the slow corner's clock-to-output delays. The constraints are read without their driving cells, which the model
+would otherwise count into every arc from an input. Beside each view it writes the registers' mean clock latency,
+which the top's tree balances against.
+
+OpenSTA's timing model gives each output one clock-to-output arc and fills it with the longest path at every
+corner (``write_timing_model``; its source says so for the hold margins of the inputs as well, which are the
+safe side there). A top that times hold with that arc starts the partition's outputs from their slowest
+register. Run 30 showed it: the top's own sign-off read +15.8 ps of hold at FF from ``result_data[97]`` into the
+drain, and flat timing across both levels read -0.4 ps. The abstract session therefore also writes, for every
+output, the shortest minus the longest clock-to-output arrival, without the constraints' derates as the model
+is written (``build/wau_partition/wau_partition_CORNER.min_shift.tsv``: 7 to 12 ps at FF on the routed
+partition of run 29), and ``scripts/finish_views.py`` lowers the fast view's arcs by it. The fast corner is
+where hold binds; the slow and typical views keep the longest paths, which setup needs, so hold at SS and TT
+from a partition output is still read from the longest path there, and flat timing is what times it exactly.
 
 Scan
 ----

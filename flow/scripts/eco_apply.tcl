@@ -134,7 +134,9 @@ set buffer_phase [expr { [info exists ::env(ECO_BUFFERS)] && $::env(ECO_BUFFERS)
 if { !$buffer_phase } {
   puts "ECO: buffer phase off (ECO_BUFFERS is not 1)"
 }
-if { $buffer_phase && ([llength $clock_misses] || [llength $hold_left]) } {
+set slew_left [slew_violator_nets slow $::signal_slew_limit]
+puts "ECO: [llength $slew_left] nets over $::signal_slew_limit ps of slew at the slow corner"
+if { $buffer_phase && ([llength $clock_misses] || [llength $hold_left] || [llength $slew_left]) } {
   # Snapshot the placement, then make room: the fillers go, and the router's state is read
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -172,6 +174,13 @@ if { $buffer_phase && ([llength $clock_misses] || [llength $hold_left]) } {
     }
     set x [expr { $sx / [llength $pins] }]
     set y [expr { $sy / [llength $pins] }]
+    # Registers far from the net's driver get the buffer half way, so that neither wire is long: a buffer beside
+    # them (run 30's trial) would still see the long wire's slew at its input.
+    lassign [pin_location $driver] dx dy
+    if { abs($x - $dx) + abs($y - $dy) > $::clock_buffer_reach } {
+      set x [expr { ($x + $dx) / 2.0 }]
+      set y [expr { ($y + $dy) / 2.0 }]
+    }
     set name eco_clock_buffer_$count
     insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pins -location [list $x $y] \
       -buffer_name $name -net_name eco_clock_net_$count
@@ -180,13 +189,53 @@ if { $buffer_phase && ([llength $clock_misses] || [llength $hold_left]) } {
     incr count
   }
 
-  # Hold: delay buffers ahead of each endpoint under the margin, one a round, while its setup allows
+  # Signal slew: a buffer half way along each net whose driver or loads are over the slew limit at the slow
+  # corner, less a margin, driving all its loads
+  # Run 30 left 10 nets over 320 ps at SS, each a single inverter or buffer in the spine driving a partition pin
+  # about 170 um away; the setup through them had over 300 ps to spare.
+  set slew_nets [slew_violator_nets slow $::signal_slew_limit]
+  set count 0
+  foreach net_name $slew_nets {
+    set net [get_nets $net_name]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if { $driver == "" } {
+      puts "ECO: slew on $net_name left: the net is driven by a port"
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if { [llength [get_pins -quiet -of_objects $net -filter "name == CLK"]] } {
+      puts "ECO: slew on $net_name left: a clock net"
+      continue
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach pin $loads {
+      lassign [pin_location $pin] x y
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+    }
+    lassign [pin_location $driver] dx dy
+    set x [expr { ($sx / [llength $loads] + $dx) / 2.0 }]
+    set y [expr { ($sy / [llength $loads] + $dy) / 2.0 }]
+    set name eco_slew_buffer_$count
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$::slew_buffer_cell] 0] -load_pins $loads \
+      -location [list $x $y] -buffer_name $name -net_name eco_slew_net_$count
+    lappend buffers $name
+    puts "ECO: $::slew_buffer_cell $name at ([format %.1f $x], [format %.1f $y]) drives [llength $loads] loads of\
+      $net_name, driven by [get_full_name $driver] at [format %.1f [slew_ps $driver slow]] ps at the slow corner"
+    incr count
+  }
+
+  # Hold: delay buffers ahead of each endpoint under the margin, one a round for up to 20 rounds, while its setup
+  # allows
   # A buffer costs about 25 ps of setup at the slow corner, so it goes only where the setup through the pin has
   # 30 ps; an endpoint whose hold path has no such pin is left.
   set hold_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
   set count 0
   set left_for_setup [dict create]
-  for { set round 0 } { $round < 8 } { incr round } {
+  # The bitmap memory's read address is fed by a tree of and-or gates whose short branches each need their own
+  # buffer: run 30's trial took its hold from -19.0 ps to -3.2 ps in eight rounds, one branch a round.
+  for { set round 0 } { $round < 20 } { incr round } {
     set misses [hold_misses]
     if { [llength $misses] == 0 } {
       break
@@ -207,6 +256,7 @@ if { $buffer_phase && ([llength $clock_misses] || [llength $hold_left]) } {
         continue
       }
       set buffer eco_hold_buffer_$count
+      puts "ECO: hold at $name, [format %.2f $slack] ps: a buffer ahead of [get_full_name $pin]"
       insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [pin_location $pin] \
         -buffer_name $buffer -net_name eco_hold_net_$count
       lappend buffers $buffer
@@ -225,12 +275,19 @@ if { $buffer_phase && ([llength $clock_misses] || [llength $hold_left]) } {
   # Legalize the new cells only
   # Each new cell keeps two sites from its neighbours: in run 30 of the top a new buffer abutting a scan flop left
   # its SI pin without an access point (DRT-1231), which stopped the detailed route.
+  # insert_buffer appends a number to the name that it is given, so the new cells are found by the snapshot.
+  set new_cells {}
   foreach inst [$block getInsts] {
-    if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+    if { ![dict exists $before [$inst getName]] } {
+      lappend new_cells [$inst getName]
+    } elseif { [$inst getPlacementStatus] == "PLACED" } {
       $inst setPlacementStatus LOCKED
     }
   }
-  set_placement_padding -instances [get_cells $buffers] -left 2 -right 2
+  if { [llength $new_cells] != [llength $buffers] } {
+    error "ECO: [llength $buffers] buffers inserted, but [llength $new_cells] new cells found"
+  }
+  set_placement_padding -instances [get_cells $new_cells] -left 2 -right 2
   detailed_placement
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {

@@ -11,6 +11,11 @@ set ::setup_margin 2.0
 set ::hold_margin 6.0
 set ::clock_slew_limit 59.5
 set ::max_rounds 40
+# Signal slew is mended to 10% under the kit's 320 ps at the slow corner, since the new wires are only extracted
+# after the ECO. Clock buffers go half way to registers more than 40 um from their net's driver.
+set ::signal_slew_limit 288.0
+set ::slew_buffer_cell BUFx4_ASAP7_75t_R
+set ::clock_buffer_reach 40.0
 
 proc ps { seconds } {
   return [expr { $seconds * 1e12 }]
@@ -57,4 +62,43 @@ proc clock_pin_candidates { } {
     }
   }
   return [slow_clock_pins $pins [expr { $::clock_slew_limit - 5.0 }]]
+}
+
+# Nets with a pin over a slew limit at a corner, in ps: the limit is set on the design for the query and taken
+# off again, and the report's pins are read back. A line of the report that can't be read stops the session.
+proc slew_violator_nets { corner limit } {
+  set_max_transition [expr { $limit }] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $corner
+  set text [sta::redirect_string_end]
+  set_max_transition 1e6 [current_design]
+  set nets [dict create]
+  set reading 0
+  foreach line [split $text "\n"] {
+    if { [regexp {^-+$} [string trim $line]] } {
+      set reading 1
+      continue
+    }
+    if { !$reading || [string trim $line] == "" } {
+      if { $reading && [string trim $line] == "" } {
+        set reading 0
+      }
+      continue
+    }
+    if { ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name] } {
+      error "slew report: a line that can't be read: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      set pin [get_ports -quiet $name]
+    }
+    if { $pin == "" } {
+      error "slew report: no pin $name"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net != "" } {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  return [dict keys $nets]
 }

@@ -102,7 +102,7 @@ export INPUT_HOLD_MARGIN = 30
 export INPUT_HOLD_PORTS = token_* query_* result_ready
 
 # Timing ECO
-# The buffer phase (33 buffers in run 30, for 6 clock pins over 59.5 ps at typical and 11 hold endpoints under
-# 6 ps after the swaps) stopped twice in its detailed route on DRT-1231 and had not finished its route again
-# when run 30 needed a database for sign-off, so the top's ECO stays with the swaps.
-export ECO_BUFFERS = 0
+# The buffer phase stopped in run 30's trial on DRT-1231 at pins beside new buffers: insert_buffer had renamed the
+# buffers, so their padding was never set. It now finds them by the placement snapshot, puts clock buffers half way
+# to far registers and buffers the nets over the slew limit.
+export ECO_BUFFERS = 1
