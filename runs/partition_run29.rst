@@ -25,7 +25,7 @@ after the fifth, in about 20 minutes on 8 threads. The flow then read +2.5 ps of
 Sign-off
 --------
 
-``signoff run signoff/wau_partition.toml`` (whole, both modes; excerpt in ``runs/signoff_wau_partition.txt``)
+``signoff run signoff/wau_partition.toml`` (whole, both modes; excerpt in ``runs/signoff_wau_partition_run29.txt``)
 says SIGNOFF PASS with 28 checks passed: setup +2.49 ps at SS, hold +4.82 ps at SS and +5.24 ps at FF (an estimate
 where a path meets a memory, whose view is typical-only), clock slew 44.9 ps at typical, port skew 35.8 ps at
 SS, IR drop 0.37% (an estimate). Run 23's excerpt is kept in
