@@ -42,8 +42,8 @@ one timing view for each corner, which the top reads as a hard macro.
      - routing, filler cells
    * - timing ECO
      - threshold-voltage swaps planned with extracted parasitics and applied to the routed database; clock and
-       hold buffers with incremental routing only with ``ECO_BUFFERS=1`` (the partition's configuration; the
-       top's stopped on DRT-1231 in run 30)
+       hold buffers with incremental routing only with ``ECO_BUFFERS=1``, which both levels set (partition
+       run 31: 8 buffers; top run 32: 5 buffers, each routed again to 0 markers)
    * - finish
      - final database, DEF and netlist; the GDS is streamed with the kit's cell layouts
 
@@ -74,7 +74,9 @@ nothing is left after the swaps, the routed database is saved as it is. The buff
 buffer phase stopped on DRT-1231 at pins beside its new buffers (``runs/top_first_signoff.rst``, ``runs/top_run30.rst``):
 ``insert_buffer`` appends a number to the name that it is given, so the padding that was meant to keep each new
 buffer two sites clear was set on no cell. The new cells are now found by comparing the placement with a snapshot
-taken before the phase. What neither step mends stays in the stage's report.
+taken before the phase; with that, partition run 31 (8 buffers, 766 nets routed again in about 20 minutes on 8
+threads) and top run 32 (5 buffers, 406 nets in 54 minutes on 10 threads) routed to 0 markers with no pin left
+without an access point. What neither step mends stays in the stage's report.
 
 ``make LEVEL-STAGE`` runs a level up to a stage, and each stage starts from the saved database of the one
 before. A stage runs again only when the content of its inputs changes. ``make`` builds both levels to GDS, and

@@ -771,9 +771,9 @@ The limits that the sign-off command checks stand in
      - Result
    * - core clock
      - 943 ps at SS, 0.63 V, 100 C, 5% OCV, hold also at FF
-     - partition +2.84 ps setup at SS and +6.97 ps hold at FF (run 23);
-       top -165.8 ps setup (scan paths in func mode) and -21.5 ps hold
-       (run 24), open (see the README)
+     - partition +3.15 ps setup at SS and +5.76 ps hold at FF (run 31);
+       top 0.0 ps setup at the borrowing entry lockup latches and +3.19 ps
+       hold at FF (run 32); both SIGNOFF PASS
    * - clock uncertainty
      - 30 ps setup, 8 ps hold
      - in both SDC files, held by ``signoff --early``
@@ -792,9 +792,9 @@ The limits that the sign-off command checks stand in
    * - partition port budgets
      - per partition, flat timing with extracted parasitics across both
        levels at both corners
-     - 377 ps in and 472 ps out in the partition SDC; flat timing (runs 23
-       and 24) misses: SS setup -244.5 ps on scan paths in func mode, hold
-       -28.4 ps at SS and -26.0 ps at FF on the top's station inputs
+     - 377 ps in and 472 ps out in the partition SDC; flat timing (runs 31
+       and 32) passes: SS setup 0.0 ps at the borrowing entry lockups and
+       hold +17.0 ps, FF setup +91.1 ps and hold +5.0 ps
    * - partition utilization
      - 54%
      - 54.0% at the floorplan and 57.4% after routing (run 18), held by
@@ -818,12 +818,12 @@ The limits that the sign-off command checks stand in
        yet measured on the final netlists
    * - SLVT cells
      - at most 28% at each level
-     - 0.81% in the partition (run 23) and 1.06% in the top (run 24), final
+     - 0.57% in the partition (run 31) and 0.82% in the top (run 32), final
        databases
    * - static IR drop
      - at most 3% per rail (1% partition, 2% top)
-     - partition 0.37% (estimate, run 23); top 2.13% VDD and 2.02% VSS
-       (estimate, run 24), open
+     - partition 0.37% (estimate, run 31); top 1.96% VDD and 1.86% VSS
+       (estimate, run 32)
    * - memory power assumption
      - 3 mW per 256x128, 1 mW for the 64x64 at full clock
      - Liberty gives about 3 mW and 5.7 mW (estimates)
@@ -833,8 +833,8 @@ The limits that the sign-off command checks stand in
        8 at the top, each shifted through in simulation
    * - routing layers
      - partitions M1 to M6, top M7, supply on M8 and M9
-     - the partition routes on M2 to M6 (run 23), the top's signals reach M7
-       (run 24); set in the flow and held
+     - the partition's signals route up to M6 and the top's up to M7, as
+       set in the flow (the routing layers of runs 23 and 24) and held
        by ``scripts/check_floorplan.tcl``
    * - size
      - about 26,000 cells per partition, 17,000 in the spine

@@ -26,17 +26,17 @@ wau_top,bench_idle_start_ns,10177.8
 wau_top,bench_isolated_latency_cycles,51
 wau_top,bench_keys_per_cycle,3.115
 wau_top,bench_peak_keys_per_cycle,4
-wau_top,cell_area_um2,5632.25
+wau_top,cell_area_um2,5664.2
 wau_top,core_area_um2,120461
 wau_top,die_area_um2,123486
 wau_top,excepted_endpoints,8
 wau_top,exceptions,6
-wau_top,hold_slack_ns,-0.019291
+wau_top,hold_slack_ns,0.003194
 wau_top,max_delays_ns,10.943
 wau_top,period_ns,0.943
-wau_top,power_mw,142.426
+wau_top,power_mw,142.414
 wau_top,setup_slack_ns,0
 wau_top,sustained_share_of_peak,0.77875
 wau_top,synth_cells,28054
 wau_top,timed_endpoints,34214
-wau_top,wire_length_um,903151
+wau_top,wire_length_um,894301

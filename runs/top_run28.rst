@@ -29,7 +29,7 @@ Sign-off
 --------
 
 ``signoff run signoff/wau_top.toml --record`` (whole, both modes, all corners; excerpt in
-``runs/signoff_wau_top.txt``) passed 24 checks, among them lock, design, bench, coverage, mutants, gatesim,
+``runs/signoff_wau_top_run28.txt``) passed 24 checks, among them lock, design, bench, coverage, mutants, gatesim,
 equiv, rtl, structure, crossings, placement, grid, routing, lvs, drc, corners, parasitics, power (142.1 mW with
 the four partitions, an estimate), constrained, exceptions and sdc. Setup closes at every corner (+2.55 ps at
 SS). The run ended in SIGNOFF FAIL because the pending list still held run 24's rows: two setup rows and the

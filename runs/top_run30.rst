@@ -51,7 +51,7 @@ Sign-off
 --------
 
 ``signoff run signoff/wau_top.toml --record`` (whole, both modes, all corners; excerpt in
-``runs/signoff_wau_top.txt``, run 28's in ``runs/signoff_wau_top_run28.txt``) passed 25 checks, among them
+``runs/signoff_wau_top_run30.txt``, run 28's in ``runs/signoff_wau_top_run28.txt``) passed 25 checks, among them
 lock, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, grid, routing,
 lvs, drc, corners, parasitics, power (142.4 mW with the four partitions, an estimate), macros, constrained,
 exceptions and sdc. It read run 28's pending rows, so slack and ir failed on rows that nothing failed under

@@ -9,20 +9,17 @@ five 256x128 memories), hardened once and placed four times around the spine, an
 logic is the spine (input stations, scatter, window generator, mask unit, bitmap memory, issuers, bank arbiters,
 crossbar, result drain and the AXI4-Lite registers).
 
-![The partition after detailed routing and its timing ECO (run 29)](runs/wau_partition_routed.png)
-![The top after detailed routing and its timing ECO (run 30)](runs/wau_top_routed.png)
+![The partition after detailed routing and its timing ECO (run 31)](runs/wau_partition_routed.png)
+![The top after detailed routing and its timing ECO (run 32)](runs/wau_top_routed.png)
 
-**Status: the partition is signed off; the top is not.** The partition (run 29: rebuilt from the committed flow,
-with a timing ECO of 49 threshold-voltage swaps and 6 buffers) has a whole sign-off run that says SIGNOFF PASS
-(`runs/partition_run29.rst`). The top (run 30, on run 29's views) is built to GDS with scan, its clock tree,
-detailed routing with no markers and a timing ECO of 40 threshold-voltage swaps, and has a whole sign-off run
-in both modes (`runs/top_run30.rst`): 25 checks pass, and setup, hold at SS and TT and IR drop (1.96%, an
-estimate) are within their limits; slack and ir failed there only on run 28's stale pending rows, and with the
-rows rewritten `--only` gives ir PASS. What stays open is hold at FF on one read-address pin of the bitmap memory (-19.3 ps), signal slew
-on 10 pins at SS, clock slew on 6 pins at TT (99.2 ps) and port skew on 2 registers (86.8 ps at SS), each with
-its figure and cause in `signoff/pending`. Flat timing across both levels passes at SS and misses at FF on the
-same read-address path and by 0.4 ps on one partition output. The RTL is frozen at commit 8e141ea
-(`runs/rtl_freeze.rst`).
+**Status: both levels are signed off.** The partition (run 31: run 29's routed layout with its timing ECO run
+again by the committed flow, 49 threshold-voltage swaps and 8 buffers) has a whole sign-off run in both modes that
+says SIGNOFF PASS with 28 checks (`runs/partition_run31.rst`). The top (run 32, placed and routed from the
+floorplan on run 31's finished views, with a timing ECO of 98 swaps and 5 buffers) has a whole sign-off run in
+both modes that says SIGNOFF PASS with 29 checks (`runs/top_run32.rst`). Flat timing across both levels passes at
+SS and FF, and the scan shift simulation passes on every chain of both final databases. `signoff/pending` holds
+only the two cell-count rows, where the design is larger than the plan's estimates. The RTL is frozen at commit
+8e141ea (`runs/rtl_freeze.rst`).
 
 ## Targets
 
@@ -32,23 +29,24 @@ and the SDC's uncertainty. Figures that rest on the memories' typical-only or ab
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, WNS >= 0 | partition +2.49 ps; top 0.0 ps where the entry lockup latches borrow up to 104 ps, +2.4 ps elsewhere in the flow's extraction (TT +44.5 ps, FF +127.6 ps) | partition run 29, top run 30 sign-off |
-| Hold at FF | >= 0 | partition +5.24 ps (+4.82 ps at SS; an estimate where a path meets a memory); top -19.3 ps on 1 endpoint, the bitmap memory's read address (an estimate: typical-only view); SS +10.0 ps, TT +5.0 ps | same |
-| Shift mode | 10 ns, hold included | partition passes; top setup +4.42 ns, hold on the same read-address path as in func (-19.3 ps at FF) | same |
-| Flat timing at SS and FF | closes across both levels | SS passes (setup 0.0 ps at the borrowing entry lockups, hold +10.0 ps); FF setup +127.6 ps, FF hold -19.3 ps (the bitmap read address) and -0.4 ps on one partition output | `scripts/flat_timing.sh` on runs 29 and 30, `runs/flat_timing_run30.txt` |
+| Core clock, setup at SS | 943 ps, WNS >= 0 | partition +3.15 ps; top 0.0 ps where the entry lockup latches borrow, +0.9 ps elsewhere in the flow's extraction (FF +91.1 ps) | partition run 31, top run 32 sign-off |
+| Hold at FF | >= 0 | partition +5.76 ps (SS +5.53 ps, TT +11.72 ps); top +3.19 ps (SS +17.0 ps, TT +8.3 ps); an estimate where a path meets a memory, whose view is typical-only | same |
+| Shift mode | 10 ns, hold included | partition passes; top setup +4.36 ns, hold as in func | same |
+| Flat timing at SS and FF | closes across both levels | passes: SS setup 0.0 ps at the borrowing entry lockups, hold +17.0 ps; FF setup +91.1 ps, hold +5.0 ps, +5.7 ps on the paths that cross the partition boundary | `scripts/flat_timing.sh` on runs 31 and 32, `runs/flat_timing_run32.txt` |
 | Sustained rate | >= 75% of peak (3.0 keys per cycle at 16 lanes) | 3.115 keys per cycle, 77.9% (bench `+test=workload`) | sign-off bench |
 | Read latency | <= 8 cycles, equal for near and far banks | 6 cycles; the latency assertions were evaluated on all 12,883 cycles after reset | `scripts/measure_latency.py` |
 | Bank arbitration | one cycle, round robin | the arbiter assertions ran in all 8 arbiters, with 7,028 request-cycles waiting | `scripts/measure_latency.py` |
 | Coverage | 90% of lines and branches | top 100% and 100%, partition 98.9% and 99.1% | sign-off coverage, in CI |
-| Partition cells | about 26,000 (ceiling 78,000) | 35,089 at synthesis, 40,320 placed (LANES 16) | runs 18 and 29 |
-| Spine cells | about 17,000 (ceiling 51,000) | 28,054 at synthesis, 38,354 placed | run 30 |
+| Partition cells | about 26,000 (ceiling 78,000) | 35,089 at synthesis, 40,322 placed (LANES 16); open in `signoff/pending` | runs 18 and 31 |
+| Spine cells | about 17,000 (ceiling 51,000) | 28,054 at synthesis, 38,735 placed; open in `signoff/pending` | run 32 |
 | Partition utilization | 54% | 54.0% at the floorplan, 57.4% after routing | `scripts/measure_floorplan.sh`, run 18 |
 | Channels between partitions | <= 12 um | 10.15 um, no cells in them | run 22, `scripts/measure_floorplan.sh` |
-| SLVT share | <= 28% at each level | partition 0.57% (run 29), top 0.93% (run 30), final databases | `scripts/slvt_share.py` |
+| SLVT share | <= 28% at each level | partition 0.57% (run 31), top 0.82% (run 32), final databases | `scripts/slvt_share.py` |
 | Idle standard-cell power | <= 15% of full load | 8.3% (9.124 mW idle against 110.291 mW busy, typical corner, final netlists with parasitics, 100% of pins annotated; names holding the hierarchy divider are renamed in copies, `runs/idle_power_names.rst`) | `scripts/idle_power.py` on runs 29 and 30 |
-| Static IR drop | <= 1% partition, 2% top | partition 0.37% (estimate, run 29); top 1.96% on VDD and 1.85% on VSS at the bitmap memory (estimate, run 30; run 28: 2.12%) | sign-off ir |
-| Clock slew at TT | <= 60 ps | partition 44.9 ps (run 29); top 99.2 ps on 6 of 6,980 clock pins (run 30; run 28: 169.1 ps on 42) | sign-off clocks |
-| Scan | 2 chains a partition, 8 at the top | shift simulation passes on every chain of both final databases (runs 29 and 30) | `scripts/scan_shift.sh` |
+| Static IR drop | <= 1% partition, 2% top | partition 0.37% (estimate, run 31); top 1.96% on VDD and 1.86% on VSS (estimate, run 32) | sign-off ir |
+| Clock slew at TT | <= 60 ps | partition 44.9 ps (run 31); top 56.5 ps (run 32) | sign-off clocks |
+| Skew at port registers | sign-off's limit, 47.15 ps for clk | partition 36.1 ps, top 45.0 ps, both at SS | sign-off clocks, runs 31 and 32 |
+| Scan | 2 chains a partition, 8 at the top | shift simulation passes on every chain of both final databases (runs 31 and 32) | `scripts/scan_shift.sh` |
 
 ## Using the repository
 

@@ -37,16 +37,19 @@ taps, except where marked.
 | 25 | wau_top | 28,054 | run 24's swaps plus a buffer phase (1,789 hold and clock buffers), stopped in the third detailed-route iteration by DRT-1231 (no access point for a scan input beside a new buffer) | | | | | 910 after the second iteration | | | top_first_signoff.rst |
 | 26 | wau_top | 28,054 | as run 25, with the nets of the cells beside each new buffer routed again; started in a scratch folder and stopped unfinished to land this state, so it has no figure | | | | | | | | top_first_signoff.rst |
 | 27 | wau_top | 28,054 (run 24's netlist) | global_route, stopped: OpenROAD crashed (signal 11) in the incremental global route after the repair, with 1,001 GRT-0304 warnings on new buffers' nets; from floorplan on run 23's partition views, with lockups placed at their loads, a buffer at each partition clock pin, clock gates balanced to the mean, clusters of 12 within 30 um, 25 ps hold margin and a 30% slew margin | -42.5 at global_route before repair (+4.9 at cts) | -1,430.8 | -80.8 (-72.5 at cts, partition outputs into the drain) | 0 before repair | | | | clock_tree.rst |
-| 28 | wau_top | 28,054 (run 24's netlist) | run 27's detailed placement, tree again with clusters of 20 within 40 um and 10 ps hold margin, global route with the 30% slew margin, detailed route to 0 markers and 0 antenna violations in 2 h 12 min on 8 threads, threshold-voltage ECO (144 swaps), GDS, whole sign-off: 24 checks pass, setup closes, hold, signal and clock slew, port skew and IR drop open | +2.55 (sign-off +2.55) | 0.0 | -20.8 (sign-off -14.1) | 0 | 0 | 94,097 with the partitions | 39,202 | top_run28.rst, signoff_wau_top.txt, flat_timing_run28.txt |
+| 28 | wau_top | 28,054 (run 24's netlist) | run 27's detailed placement, tree again with clusters of 20 within 40 um and 10 ps hold margin, global route with the 30% slew margin, detailed route to 0 markers and 0 antenna violations in 2 h 12 min on 8 threads, threshold-voltage ECO (144 swaps), GDS, whole sign-off: 24 checks pass, setup closes, hold, signal and clock slew, port skew and IR drop open | +2.55 (sign-off +2.55) | 0.0 | -20.8 (sign-off -14.1) | 0 | 0 | 94,097 with the partitions | 39,202 | top_run28.rst, signoff_wau_top_run28.txt, flat_timing_run28.txt |
 | 29 | wau_partition | 35,094 | GDS, whole sign-off: SIGNOFF PASS. Rebuilt from the committed flow on 8 threads after the build folder was lost: placement and tree equal run 18's, detailed routing differs (0 markers); the ECO's swaps (49) left 8 normalizer clock pins at 67.1 ps at typical (a sign-off run on that state failed clocks only), and its buffer phase (1 clock buffer, 5 hold buffers) routed clean | +2.5 (sign-off +2.49) | 0.0 | +1.5 (sign-off +4.82) | 0 | 0 | 12,442 | 40,320 | partition_run29.rst, signoff_wau_partition_run29.txt |
-| 30 | wau_top | 28,059 | GDS, whole sign-off, on run 29's views: from the floorplan on 10 threads with the partitions balanced on their registers' mean latency, entry lockups clocked from the partition pins, far leaves split, 30 ps more hold aimed at the link inputs and denser straps over the bitmap memory; detailed route to 0 markers in 1 h 11 min, swaps-only ECO (40); the ECO's buffer phase stopped on DRT-1231 in a trial and is off. Sign-off: 25 checks pass, hold at FF on one endpoint, signal slew, clock slew and port skew open | +2.4 (sign-off 0.0 where the entry lockups borrow) | 0.0 | -19.3 (sign-off -19.3) | 0 | 0 | 94,047 with the partitions | 38,354 | top_run30.rst, signoff_wau_top.txt, flat_timing_run30.txt |
+| 30 | wau_top | 28,059 | GDS, whole sign-off, on run 29's views: from the floorplan on 10 threads with the partitions balanced on their registers' mean latency, entry lockups clocked from the partition pins, far leaves split, 30 ps more hold aimed at the link inputs and denser straps over the bitmap memory; detailed route to 0 markers in 1 h 11 min, swaps-only ECO (40); the ECO's buffer phase stopped on DRT-1231 in a trial and is off. Sign-off: 25 checks pass, hold at FF on one endpoint, signal slew, clock slew and port skew open | +2.4 (sign-off 0.0 where the entry lockups borrow) | 0.0 | -19.3 (sign-off -19.3) | 0 | 0 | 94,047 with the partitions | 38,354 | top_run30.rst, signoff_wau_top_run30.txt, flat_timing_run30.txt |
 | 31 | wau_partition | 35,094 | run 29's routed database, timing ECO again with the buffer phase that finds its cells by a placement snapshot and buffers slew (49 swaps, 1 clock, 2 slew and 5 hold buffers, 766 nets routed again to 0 markers), GDS, views with the fast clock-to-output arcs lowered and input slew limits, whole sign-off: SIGNOFF PASS | +3.2 (sign-off +3.15) | 0.0 | +2.2 (sign-off +5.53) | 0 | 0 | 12,442 | 40,322 | partition_run31.rst, signoff_wau_partition.txt |
+| 32 | wau_top | 28,054 | GDS, whole sign-off: SIGNOFF PASS. From the floorplan on 10 threads on run 31's finished views (fast clock-to-output arcs lowered, input slew limits); detailed route to 0 markers in 1 h 10 min, ECO of 98 swaps and a buffer phase (2 clock, 3 slew buffers) routed again to 0 markers | +0.9 (sign-off 0.0 where the entry lockups borrow) | 0.0 | +5.0 (sign-off +3.19 at FF) | 0 | 0 | 94,079 with the partitions | 38,735 | top_run32.rst, signoff_wau_top.txt, flat_timing_run32.txt |
 
 The routed figures of runs 16 and 18 come from the flow's own extraction, which then took every via as ideal
 (``runs/timing_eco.rst``); from run 23 it uses the platform's via resistance and equals sign-off's. Their hold figure is a scan input
 port path that the flow times against a clock arrival measured before extraction; sign-off, which measures
 after extraction, reads the partition's hold at FF as -4.1 ps (run 18, 3 memory write-data pins). The
 sign-off figures of each run are in ``runs/signoff.csv`` and in the README.
+
+Stage table of run 32 (``scripts/stage_table.py wau_top``), on partition run 31's views, is in ``runs/top_run32.rst``.
 
 Stage table of run 30 (``scripts/stage_table.py wau_top``), on partition run 29's views.
 
