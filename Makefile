@@ -143,6 +143,54 @@ $(PARTITION_VIEWS) &: $(BUILD)/wau_partition/abstract.hash
 .PHONY: wau_partition-abstract
 wau_partition-abstract: $(PARTITION_VIEWS)
 
+# Top views for chip integration
+# The same script writes the top's abstract, timing views and clock latency, one corner a session, and the fast
+# view is lowered to the shortest clock-to-output paths as the partition's is. The partitions' views are read
+# inside, so the model holds both levels.
+TOP_VIEWS := $(foreach view,wau_top.lef wau_top_slow.lib wau_top_fast.lib wau_top_typical.lib,$(BUILD)/wau_top/$(view))
+$(BUILD)/wau_top/abstract.hash: $(BUILD)/wau_top/final.odb flow/scripts/abstract.tcl scripts/finish_views.py \
+  $(STAGE_SCRIPTS) $(LEVEL_INPUTS.wau_top) FORCE
+	$(call stamp,$@,$(BUILD)/wau_top/final.odb flow/scripts/abstract.tcl scripts/finish_views.py \
+	  $(STAGE_SCRIPTS) $(LEVEL_INPUTS.wau_top),input max_transition $(PARTITION_INPUT_MAX_TRANSITION))
+
+$(TOP_VIEWS) &: $(BUILD)/wau_top/abstract.hash
+	for corner in slow fast typical; do \
+	  $(call orfs,wau_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner SESSION_CORNERS=$$corner || exit 1; \
+	done
+	python3 scripts/finish_views.py $(BUILD)/wau_top/wau_top_fast.lib --clock clk --clock cfg_clk \
+	  --lower $(BUILD)/wau_top/wau_top_fast.min_shift.tsv \
+	  --input-max-transition $(PARTITION_INPUT_MAX_TRANSITION)
+	for corner in slow typical; do \
+	  python3 scripts/finish_views.py $(BUILD)/wau_top/wau_top_$$corner.lib \
+	    --input-max-transition $(PARTITION_INPUT_MAX_TRANSITION) || exit 1; \
+	done
+
+.PHONY: wau_top-abstract
+wau_top-abstract: $(TOP_VIEWS)
+
+# Hand-off views of both levels, gathered under build/handoff/LEVEL
+# One set of extraction rules serves every corner, so each level has one SPEF.
+HANDOFF_FILES.wau_partition := $(BUILD)/wau_partition/final.gds $(PARTITION_VIEWS) $(BUILD)/wau_partition/final.v \
+  $(BUILD)/wau_partition/abstract_slow.spef constraints/wau_partition.func.sdc constraints/wau_partition.shift.sdc
+HANDOFF_FILES.wau_top := $(BUILD)/wau_top/final.gds $(TOP_VIEWS) $(BUILD)/wau_top/final.v \
+  $(BUILD)/wau_top/abstract_slow.spef constraints/wau_top.func.sdc constraints/wau_top.shift.sdc
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES.wau_partition) $(HANDOFF_FILES.wau_top)
+	@for level in $(LEVELS); do \
+	  rm -rf $(BUILD)/handoff/$$level; mkdir -p $(BUILD)/handoff/$$level; \
+	done
+	cp $(HANDOFF_FILES.wau_partition) $(BUILD)/handoff/wau_partition/
+	cp $(HANDOFF_FILES.wau_top) $(BUILD)/handoff/wau_top/
+	@for level in $(LEVELS); do \
+	  mv $(BUILD)/handoff/$$level/final.gds $(BUILD)/handoff/$$level/$$level.gds; \
+	  mv $(BUILD)/handoff/$$level/final.v $(BUILD)/handoff/$$level/$$level.v; \
+	  mv $(BUILD)/handoff/$$level/abstract_slow.spef $(BUILD)/handoff/$$level/$$level.spef; \
+	  (cd $(BUILD)/handoff/$$level && sha256sum * > SHA256SUMS); \
+	done
+	@echo "handoff: views of $(LEVELS) under $(BUILD)/handoff"
+
 # Continuous integration
 ci-flow: wau_partition-global_place
 

@@ -180,12 +180,15 @@ be timed again with your figures.
 Physical view
 -------------
 
-The block is a 294 x 360 um rectangle. Token, query, clock, reset and scan
-pins are on the south edge, centred on the spine. The result port and
+The block is a 326.916 x 377.730 um rectangle. Token, query, clock, reset and
+scan pins are on the south edge, centred on the spine. The result port and
 AXI4-Lite are on the north edge, also centred. The block routes signals on
 M1 to M7 and carries its supply mesh on M8 and M9. You feed the supply at
 points on a 40 um pitch for each rail, which the block's drop analysis
-assumes, and the block may drop 3% from there to its cells.
+assumes. Of the specification's 3% of drop on each rail, the block's
+sign-off holds the top to 2% and the partitions to 1%; the top's analysis
+reads 1.96% on VDD and 1.86% on VSS (estimates, run 32, with the memories'
+abstract power models).
 
 The eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. Shift
 with ``scan_en`` at 1 and the 100 MHz clock on both clock ports.
@@ -194,8 +197,10 @@ with ``scan_en`` at 1 and the 100 MHz clock on both clock ports.
 Hand-off views
 --------------
 
-The repository's Makefile builds every view from a clean checkout. None of
-them has been produced yet.
+``make handoff`` builds what is missing and gathers the views of both levels
+under ``build/handoff/LEVEL``, with a SHA256SUMS file in each. The top's
+netlist instantiates ``wau_partition`` four times, so the partition's views
+go with it.
 
 .. list-table::
    :header-rows: 1
@@ -205,24 +210,47 @@ them has been produced yet.
      - ``wau_partition``
      - ``wau_top``
    * - GDS
-     - not yet produced
-     - not yet produced
+     - ``wau_partition.gds``; the memories' cells are empty, since the kit
+       has no layout for them
+     - ``wau_top.gds``, with the partitions' layout merged
    * - LEF
-     - not yet produced
-     - not yet produced
+     - ``wau_partition.lef``, an abstract with its obstructions
+     - ``wau_top.lef``, an abstract with its obstructions
    * - Liberty
-     - not yet produced
-     - not yet produced
+     - ``wau_partition_slow.lib``, ``_typical.lib`` and ``_fast.lib``, with
+       the registers' clock latency at each corner beside them
+       (``wau_partition_clock_CORNER.txt``), which the top's tree balances
+       against
+     - ``wau_top_slow.lib``, ``_typical.lib`` and ``_fast.lib``
    * - netlist
-     - not yet produced
-     - not yet produced, flat across both levels
+     - ``wau_partition.v``
+     - ``wau_top.v``, with the partitions as instances
    * - SPEF
-     - not yet produced
-     - not yet produced
+     - ``wau_partition.spef``
+     - ``wau_top.spef``, the top's own nets
    * - SDC
-     - not yet produced, with the partition's port budgets
-     - not yet produced, ``func`` and ``shift`` modes
+     - ``wau_partition.func.sdc``, ``wau_partition.shift.sdc``, with the
+       partition's port budgets
+     - ``wau_top.func.sdc``, ``wau_top.shift.sdc``
 
-The latency, throughput and idle-power measurements are also not produced
-yet. The memories' timing and power come from typical-only models, so every
-figure that rests on them is an estimate.
+Each Liberty view is written by OpenSTA's ``write_timing_model`` from the
+extracted layout, in a session with only its own corner loaded, from the
+constraints without their driving cells, and then finished by
+``scripts/finish_views.py``: every input but the clocks carries the kit's
+320 ps slew limit, and in the fast view every clock-to-output arc is lowered
+to the shortest path, since the model writes the longest path at every
+corner and hold binds at the fast corner. Hold at SS and TT from an output
+is therefore read from the longest path. One set of extraction rules serves
+every corner, so each level has one SPEF. The memories' timing and power
+come from typical-only models, so every figure that rests on them, the
+views' arcs through a memory included, is an estimate.
+
+The top's views were written from run 32's layout (``make wau_top-abstract``)
+and read back only by the script that finishes them; no timing of a chip
+around them was run. The fast view of ``wau_top`` lowers 164 clock-to-output
+arcs; ``query_ready``, which registers of both clocks launch, has an arc
+from each, and each is lowered by the spread over all its registers
+(153 ps), which is safe for hold and pessimistic for the ``cfg_clk`` arc.
+
+The measurements of latency, sustained rate, idle power, timing, slew and
+drop, with the runs that made them, are in the README's targets table.

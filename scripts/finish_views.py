@@ -5,18 +5,21 @@ OpenSTA's write_timing_model gives each output one clock-to-output arc, with the
 corner. A top that reads the fast view then times hold from the block's slowest path. flow/scripts/abstract.tcl
 writes, beside each view, the shortest minus the longest arrival at each output for a rising and a falling
 output (ps); with --lower, this script adds that spread to the cell_rise and cell_fall tables of the output's
-rising_edge arc from the clock pin.
+rising_edge arc from each clock pin named by --clock (clk unless given). An output that registers of two clocks
+launch has an arc from each, and each is lowered by the spread over all registers, which brings it to or below its
+own clock's shortest path: safe for hold, and pessimistic by the difference.
 
 The model's input pins carry no slew limit either, so a top would drive them with any slew, while each leads to an
 input buffer of the kit inside. With --input-max-transition, every input pin other than the clock gets that
 max_transition, in ps, unless it has one.
 
-Usage: finish_views.py VIEW.lib [--lower SHIFTS.tsv] [--input-max-transition PS] [--clock clk] [--out FILE]
+Usage: finish_views.py VIEW.lib [--lower SHIFTS.tsv] [--input-max-transition PS] [--clock CLOCK]... [--out FILE]
        finish_views.py --selftest
 
 The view is rewritten in place unless --out is given. It fails on a view whose time unit is not 1ps, a view that
 was finished already, an arc without a spread, a spread without an arc, a spread above zero, a table left below
-zero, a view without input pins to limit, and on any line of either file that it can't read.
+zero, an arc from a clock not named, two arcs of one output from one clock, a view without input pins to limit,
+and on any line of either file that it can't read.
 """
 import argparse
 import os
@@ -94,10 +97,11 @@ def shift_values(group, shift, where):
     return group[:match.start(1)] + text + group[match.end(1):]
 
 
-def lower(view, shifts, clock):
+def lower(view, shifts, clocks):
 
     out = []
     done = set()
+    arcs = set()
     position = 0
     for pin in re.finditer(r'pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', view):
         if pin.start() < position:
@@ -113,7 +117,10 @@ def lower(view, shifts, clock):
             group = body[t_start:t_end]
             related = re.search(r'related_pin\s*:\s*"?([^";\s]+)"?\s*;', group)
             kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", group)
-            if not related or not kind or related.group(1) != clock or kind.group(1) != "rising_edge":
+            if related and kind and kind.group(1) == "rising_edge" and related.group(1) not in clocks:
+                # An arc left as it is would keep the longest path, which hides hold in the fast view.
+                raise ViewError(f"pin {name}: clock-to-output arc from {related.group(1)}, a clock not named")
+            if not related or not kind or related.group(1) not in clocks or kind.group(1) != "rising_edge":
                 continue
             if name not in shifts:
                 raise ViewError(f"pin {name}: clock-to-output arc without a spread")
@@ -132,8 +139,11 @@ def lower(view, shifts, clock):
                 if not re.search(rf"cell_{edge}\s*\(", group):
                     raise ViewError(f"pin {name}: a {edge} spread without a cell_{edge} table")
             new_body = new_body[:t_start] + new_group + new_body[t_end:]
-            if name in done:
-                raise ViewError(f"pin {name}: two clock-to-output arcs")
+            # An output that registers of two clocks launch has an arc from each, and each is lowered by the
+            # spread over all registers, which brings it to or below its own clock's shortest path.
+            if (name, related.group(1)) in arcs:
+                raise ViewError(f"pin {name}: two clock-to-output arcs from {related.group(1)}")
+            arcs.add((name, related.group(1)))
             done.add(name)
         out.append(view[position:start])
         out.append(new_body)
@@ -143,7 +153,7 @@ def lower(view, shifts, clock):
     if missing:
         raise ViewError(f"spreads without a clock-to-output arc: {', '.join(missing[:5])}"
                         f"{' and more' if len(missing) > 5 else ''}")
-    return "".join(out), len(done)
+    return "".join(out), len(arcs)
 
 
 def limit_inputs(view, limit):
@@ -173,7 +183,7 @@ def limit_inputs(view, limit):
     return "".join(out), count
 
 
-def finish(view, shifts, clock, input_limit):
+def finish(view, shifts, clocks, input_limit):
     if MARK in view:
         raise ViewError("the view was finished already")
     unit = re.search(r'time_unit\s*:\s*"([^"]+)"', view)
@@ -183,7 +193,7 @@ def finish(view, shifts, clock, input_limit):
         raise ViewError("no library group")
     notes = []
     if shifts is not None:
-        view, count = lower(view, shifts, clock)
+        view, count = lower(view, shifts, clocks)
         notes.append(f"{count} clock-to-output arcs lowered to the shortest paths")
     if input_limit is not None:
         if input_limit <= 0:
@@ -197,11 +207,11 @@ def finish(view, shifts, clock, input_limit):
     return text, notes
 
 
-def run(view_path, shifts_path, clock, out_path, input_limit=None):
+def run(view_path, shifts_path, clocks, out_path, input_limit=None):
     with open(view_path) as stream:
         view = stream.read()
     shifts = read_shifts(shifts_path) if shifts_path else None
-    text, notes = finish(view, shifts, clock, input_limit)
+    text, notes = finish(view, shifts, clocks, input_limit)
     target = out_path or view_path
     directory = os.path.dirname(os.path.abspath(target))
     handle, temporary = tempfile.mkstemp(dir=directory, suffix=".lib")
@@ -218,6 +228,9 @@ def selftest():
     here = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "finish_views")
     cases = [
         ("good", "view.lib", "good.tsv", 320.0, True),
+        ("second clock named", "view_two_clocks.lib", "two_clocks.tsv", None, True, ["clk", "cfg_clk"]),
+        ("second clock not named", "view_two_clocks.lib", "two_clocks.tsv", None, False),
+        ("two arcs from one clock", "view_same_clock_twice.lib", "two_clocks.tsv", None, False, ["clk", "cfg_clk"]),
         ("spread above zero", "view.lib", "positive.tsv", None, False),
         ("arc without a spread", "view.lib", "missing.tsv", None, False),
         ("spread without an arc", "view.lib", "extra.tsv", None, False),
@@ -230,10 +243,11 @@ def selftest():
     ]
     failures = 0
     with tempfile.TemporaryDirectory() as work:
-        for name, view, shifts, limit, should_pass in cases:
+        for name, view, shifts, limit, should_pass, *named in cases:
+            clocks = named[0] if named else ["clk"]
             out = os.path.join(work, "out.lib")
             try:
-                run(os.path.join(here, view), os.path.join(here, shifts) if shifts else None, "clk", out, limit)
+                run(os.path.join(here, view), os.path.join(here, shifts) if shifts else None, clocks, out, limit)
                 passed = True
                 with open(out) as stream:
                     text = stream.read()
@@ -250,6 +264,12 @@ def selftest():
                     if 'values("5.0");' not in text:
                         print(f"selftest {name}: the setup arc was changed")
                         passed = False
+                if name == "second clock named" and ("393.00000" not in text or "401.00000" not in text
+                                                     or "493.00000" not in text or "491.00000" not in text):
+                    # r rises 400 - 7 and falls 410 - 9 at the first load from cfg_clk, and 500 - 7 and 500 - 9
+                    # from clk
+                    print(f"selftest {name}: the second clock's arc was not lowered")
+                    passed = False
             except ViewError as error:
                 passed = False
                 print(f"selftest {name}: {error}")
@@ -270,7 +290,8 @@ def main():
     parser.add_argument("view", nargs="?")
     parser.add_argument("--lower", metavar="SHIFTS")
     parser.add_argument("--input-max-transition", type=float, metavar="PS")
-    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--clock", action="append", metavar="CLOCK",
+                        help="a clock whose rising_edge arcs are lowered; may be given more than once (default clk)")
     parser.add_argument("--out")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
@@ -279,7 +300,7 @@ def main():
     if not args.view:
         parser.error("a view is needed")
     try:
-        run(args.view, args.lower, args.clock, args.out, args.input_max_transition)
+        run(args.view, args.lower, args.clock or ["clk"], args.out, args.input_max_transition)
     except (ViewError, OSError) as error:
         print(f"finish_views: {error}", file=sys.stderr)
         return 1

@@ -65,6 +65,7 @@ Python 3 with NumPy. Make `build/` a link to a folder outside the checkout befor
 | `make check-floorplan` | holds the placed databases and the flow settings to the floorplan targets |
 | `signoff run signoff/wau_partition.toml`, then `signoff/wau_top.toml` | sign-off of each level; only SIGNOFF PASS is signed off |
 | `make signoff` | both sign-off runs, then the project's own checks, one summary line each |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) under `build/handoff/LEVEL`, described in `doc/integration.rst` |
 
 The documents are in `doc/`: the specification (`spec.rst`), the interface (`interface.rst`), integration notes
 (`integration.rst`), how the layout is built and signed off (`implementation.rst`), the design review table
