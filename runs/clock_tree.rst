@@ -67,3 +67,28 @@ Run 28 starts again from run 27's detailed placement with 10 ps of hold margin a
 known when it started, run 24's clusters of 20 within 40 um; it keeps the partition clock buffers, the gate
 balancing and the slew margin. After its tree the hold repair inserted 1,988 buffers for 3,823 endpoints and
 left +8.3 ps of hold and +2.3 ps of setup (flow's own figures, placement parasitics).
+
+Runs 31 and 32
+--------------
+
+``scripts/clock_report.sh`` on the sign-off layouts and parasitics of partition run 31 and top run 32 (output
+``build/flat/clock32``), latency from the clock port as minimum/mean/maximum:
+
+=============  ======  ========================================================================================
+Level          Corner  Insertion delay and skew
+=============  ======  ========================================================================================
+wau_partition  SS      registers 4,048: 308.3/355.1/394.9 ps, skew 86.6 ps (4,045 behind clock gates);
+                       memories 5: 373.7/397.4/408.6 ps
+wau_partition  FF      registers 173.0/206.8/239.6 ps, skew 66.6 ps; memories 218.5/238.7/247.5 ps
+wau_top        SS      ``clk``: spine registers 6,947: 596.6/641.4/725.8 ps, skew 129.2 ps; partition clock
+                       pins 302.0 to 329.6 ps; the 8 entry lockup latches 320.2 to 339.9 ps, clocked from the
+                       partition pins by design; bitmap memory 638.2 ps. ``cfg_clk``: 25 registers
+                       630.3/636.6/649.1 ps, skew 18.8 ps
+wau_top        FF      ``clk``: spine registers 365.2/390.6/438.3 ps, skew 73.1 ps; ``cfg_clk``:
+                       402.9/405.8/410.9 ps, skew 7.9 ps
+=============  ======  ========================================================================================
+
+The skew figures here are the whole spread of each group; sign-off's port-skew check, which looks only at port
+registers, read 36.1 ps in the partition and 45.0 ps at the top (limit 47.15 ps). A partition pin at 302 to
+330 ps plus the partition's mean register latency of 345.9 ps (its slow view) puts the partitions' registers at
+648 to 676 ps, against the spine's mean of 641.4 ps.
