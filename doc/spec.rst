@@ -814,8 +814,8 @@ The limits that the sign-off command checks stand in
      - 3.115 keys per cycle (77.9%) in the bench's ``+test=workload``
    * - idle standard-cell power
      - at most 15% of full load
-     - 3.6% on the synthesized netlists only (no tree, no parasitics); not
-       yet measured on the final netlists
+     - 8.2% on the final netlists of runs 31 and 32 with typical
+       parasitics (9.027 mW idle against 110.346 mW busy)
    * - SLVT cells
      - at most 28% at each level
      - 0.57% in the partition (run 31) and 0.82% in the top (run 32), final

@@ -61,7 +61,8 @@ Own checks
   partition boundary (run 30: -0.4 ps).
 * ``scripts/scan_shift.sh wau_top`` passes on all 8 chains of the final databases (253 s).
 * ``scripts/slvt_share.py``: 0.82% SLVT at the top (316 of 38,735 cells), 0.57% in the partition.
-* Not run again on this layout: ``scripts/idle_power.py`` (8.3% on runs 29 and 30).
+* ``scripts/idle_power.py`` on runs 31 and 32 (run after the sign-off's outputs were copied under
+  ``build/signoff``): 8.2%, 9.027 mW idle against 110.346 mW busy, typical corner, 100% of pins annotated.
 
 Stage table (``scripts/stage_table.py wau_top``):
 

@@ -42,7 +42,7 @@ and the SDC's uncertainty. Figures that rest on the memories' typical-only or ab
 | Partition utilization | 54% | 54.0% at the floorplan, 57.4% after routing | `scripts/measure_floorplan.sh`, run 18 |
 | Channels between partitions | <= 12 um | 10.15 um, no cells in them | run 22, `scripts/measure_floorplan.sh` |
 | SLVT share | <= 28% at each level | partition 0.57% (run 31), top 0.82% (run 32), final databases | `scripts/slvt_share.py` |
-| Idle standard-cell power | <= 15% of full load | 8.3% (9.124 mW idle against 110.291 mW busy, typical corner, final netlists with parasitics, 100% of pins annotated; names holding the hierarchy divider are renamed in copies, `runs/idle_power_names.rst`) | `scripts/idle_power.py` on runs 29 and 30 |
+| Idle standard-cell power | <= 15% of full load | 8.2% (9.027 mW idle against 110.346 mW busy, typical corner, final netlists with parasitics, 100% of pins annotated; names holding the hierarchy divider are renamed in copies, `runs/idle_power_names.rst`) | `scripts/idle_power.py` on runs 31 and 32 |
 | Static IR drop | <= 1% partition, 2% top | partition 0.37% (estimate, run 31); top 1.96% on VDD and 1.86% on VSS (estimate, run 32) | sign-off ir |
 | Clock slew at TT | <= 60 ps | partition 44.9 ps (run 31); top 56.5 ps (run 32) | sign-off clocks |
 | Skew at port registers | sign-off's limit, 47.15 ps for clk | partition 36.1 ps, top 45.0 ps, both at SS | sign-off clocks, runs 31 and 32 |
