@@ -246,8 +246,9 @@ come from typical-only models, so every figure that rests on them, the
 views' arcs through a memory included, is an estimate.
 
 The top's views were written from run 32's layout (``make wau_top-abstract``)
-and read back only by the script that finishes them; no timing of a chip
-around them was run. The fast view of ``wau_top`` lowers 164 clock-to-output
+and read back only by the script that finishes them and by OpenSTA's
+``read_liberty``, which took all three; no timing of a chip around them was
+run. The fast view of ``wau_top`` lowers 164 clock-to-output
 arcs; ``query_ready``, which registers of both clocks launch, has an arc
 from each, and each is lowered by the spread over all its registers
 (153 ps), which is safe for hold and pessimistic for the ``cfg_clk`` arc.

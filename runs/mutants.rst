@@ -42,3 +42,12 @@ No.    Survivor in the CI run                                          Reading
 
 The survivors that change only timing or slice choice (8, 99) are not visible at the ports, because the
 specification fixes neither the order of bitmap reads among slices nor which slice serves a query.
+
+Survivor 13 reasoned through the RTL (``rtl/wau_partition.sv``, output buffer reads): the tag register loads two
+cycles after a tag read, and the data word is read 1 + 2k cycles after the tag word, because the output buffer's
+writes, which take precedence, always take two cycles (data word, then tag word). ``result_valid`` rises two
+cycles after the data read, so the toggling bit of the mutant reads right in every cycle in which ``result_valid``
+is high, and the drain stores a partition's tag only in those cycles. No run at the block's ports can catch it;
+a check inside the block (the partition's ``result_tag`` holding between results) could, and the bench, which
+is written against the ports, makes none. The five survivors 2, 8, 13, 16 and 99 stay listed here as survivors;
+no test that catches them has been written.
