@@ -49,5 +49,12 @@ writes, which take precedence, always take two cycles (data word, then tag word)
 cycles after the data read, so the toggling bit of the mutant reads right in every cycle in which ``result_valid``
 is high, and the drain stores a partition's tag only in those cycles. No run at the block's ports can catch it;
 a check inside the block (the partition's ``result_tag`` holding between results) could, and the bench, which
-is written against the ports, makes none. The five survivors 2, 8, 13, 16 and 99 stay listed here as survivors;
-no test that catches them has been written.
+is written against the ports, makes none. Such a check was tried: a monitor in ``tb/wau_tb.sv`` that fails
+when a partition's ``result_tag`` changes in two cycles in a row, read through ``dut.u_partition_nw.result_tag``
+and the other three. It passed all 11 bench runs on the RTL (``signoff run signoff/wau_top.toml --only bench``),
+but the bench then did not build for gatesim or mutants: the synthesized and final netlists name the partitions
+``u_u_partition_nw`` and so on, and the mutants' flattened design has no partition scope at all, only its
+macros and clock gates (``--only coverage,mutants,gatesim``: mutants and gatesim ERROR, "Can't find definition of
+'u_partition_nw' in dotted scope"). The monitor was withdrawn, since the sign-off's views of the design share
+only the ports. The five survivors 2, 8, 13, 16 and 99 stay listed here as survivors; no test that catches them
+has been written.
