@@ -76,7 +76,8 @@
       "+test=idle +verilator+rand+reset+2 +verilator+seed+5",
       "+test=normalizer",
       "+test=scale",
-      "+test=registers"
+      "+test=registers",
+      "+test=queue"
     ],
     "timescale": "1ns/1ps"
   },

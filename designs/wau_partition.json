@@ -56,7 +56,18 @@
     "seconds": 40,
     "instance": "dut.u_partition_nw",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=edges",
+      "+test=empty",
+      "+test=tiles",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=idle +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=normalizer",
+      "+test=scale",
+      "+test=registers",
+      "+test=queue"
     ],
     "timescale": "1ns/1ps"
   },

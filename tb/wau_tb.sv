@@ -1951,6 +1951,95 @@ module wau_tb;
       wait_results(2000, "windows near a rounding step");
     end
     wait_quiet(5000, "normalizer");
+
+    // Windows at both ends of the scaled score's range
+    // With SCALE 0x80 the scaled score is s >>> 5, and the query is 1 in channel 0 and 127 elsewhere. In each window
+    // key A has 127 (or -128) in every channel and clamps to 2047, fraction 15 (or -2048, fraction 0). Key B
+    // scores inside the range with the same integer part, 127 (or -128), and another fraction, so that both
+    // weights count in full and the result shows the clamped key's weight. Four windows clamp high, four low.
+    crafted_query = {{15{8'd127}}, 8'd1};
+    for (int w = 0; w < 8; w++) begin
+      bit high;
+      int fraction;
+      int target;
+      int total;
+      int rest;
+      logic [127:0] key_a;
+      logic [127:0] key_b;
+      high = w < 4;
+      fraction = high ? random_below(15) : 1 + random_below(15);
+      target = high ? 2032 + fraction : -2048 + fraction;
+      // s = k0 + 127 * (k1 + ... + k15) = 32 * target + 15, with k0 in range
+      total = (32 * target + 126) / 127;
+      if (32 * target + 126 < 0 && (32 * target + 126) % 127 != 0)
+        total = total - 1;
+      key_b = '0;
+      key_b[7:0] = 8'(32 * target + 15 - 127 * total);
+      rest = total;
+      for (int c = 1; c < CHANNELS; c++) begin
+        key_b[8*c +: 8] = 8'(rest / (CHANNELS - c));
+        rest -= rest / (CHANNELS - c);
+      end
+      key_a = high ? {16{8'd127}} : {16{8'h80}};
+      // The windows must score where they are meant to
+      begin
+        longint dot_a;
+        longint dot_b;
+        dot_a = 0;
+        dot_b = 0;
+        for (int c = 0; c < CHANNELS; c++) begin
+          dot_a += longint'($signed(crafted_query[8*c +: 8])) * longint'($signed(key_a[8*c +: 8]));
+          dot_b += longint'($signed(crafted_query[8*c +: 8])) * longint'($signed(key_b[8*c +: 8]));
+        end
+        if ((high && (dot_a * 128) >>> 12 <= 2047) || (!high && (dot_a * 128) >>> 12 >= -2048)
+            || (dot_b * 128) >>> 12 != longint'(target))
+          fail($sformatf("score-range window %0d: scores %0d and %0d, expected a clamped one and %0d", w,
+                         (dot_a * 128) >>> 12, (dot_b * 128) >>> 12, target));
+      end
+      position_list.delete();
+      for (int n = 0; n < 64; n++)
+        position_list.push_back(n);
+      shuffle_positions();
+      for (int k = 0; k < 2; k++) begin
+        position = ((w / 4) * 8 + position_list[k] / 8) * SIDE + (w % 4) * 8 + position_list[k] % 8;
+        push_token(position % SIDE, position / SIDE, (k == 0) ? key_a : key_b, random_vector(VECTOR_EXTREME),
+                   w == 7 && k == 1);
+      end
+    end
+    for (int w = 0; w < 8; w++) begin
+      for (int copy = 0; copy < 4; copy++)
+        push_query((w % 4) * 8 + 4, (w / 4) * 8 + 4, 0, crafted_query, w == 7 && copy == 3);
+      wait_results(2000, "windows at the ends of the score range");
+    end
+    $display("normalizer: 8 windows with a clamped key beside one of the same integer part, 4 at 2047 and 4 at -2048");
+    wait_quiet(5000, "normalizer");
+  endtask
+
+  // A query that reaches a slice in the cycle in which the slice's only query retires
+  // Four short windows fill the four slices, so that no slice is idle, and a fifth query follows after a delay
+  // that grows by one cycle a round. It goes to a slice that holds one query, and over the rounds it reaches the
+  // slice's queue at every offset from that query's retirement, the same cycle included.
+  task automatic run_queue();
+    int rounds;
+    watchdog_limit = 60000;
+    start_core(SCALE_DEFAULT);
+    ready_mode = READY_RANDOM;
+    ready_percent = 100;
+    query_gap_percent = 0;
+    rounds = 64;
+    push_random_tile(10, VECTOR_RANDOM, 1'b0);
+    wait_token_group(1, 5000);
+    for (int d = 0; d < rounds; d++) begin
+      for (int n = 0; n < 4; n++)
+        push_anywhere_query(VECTOR_RANDOM, 1'b0);
+      while (query_queue.size() != 0 || query_busy)
+        @(negedge clk);
+      wait_cycles(d);
+      push_anywhere_query(VECTOR_RANDOM, d == rounds - 1);
+      wait_results(3000, "queue round");
+    end
+    wait_quiet(5000, "queue");
+    $display("queue: %0d rounds of a fifth query behind four short windows, delays 0 to %0d cycles", rounds, rounds - 1);
   endtask
 
   // SCALE written during traffic; each query keeps the scale captured at its acceptance
@@ -2204,6 +2293,7 @@ module wau_tb;
       "normalizer": run_normalizer();
       "scale": run_scale();
       "registers": run_registers();
+      "queue": run_queue();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
