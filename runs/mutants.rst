@@ -2,7 +2,7 @@ Mutants of the top-level bench
 ==============================
 
 ``signoff run signoff/wau_top.toml --only mutants`` draws 30 mutants over all modules and 20 more in control
-logic, and runs the 11 bench runs on each. The control draw passed in both runs below. The draw over all modules
+logic, and runs the 11 bench runs on each (12 since commit 061536b). The control draw passed in both runs below. The draw over all modules
 first fell short of its bar of 85%, and passed after the bench was extended::
 
     fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent, 1 set aside)
@@ -58,3 +58,31 @@ macros and clock gates (``--only coverage,mutants,gatesim``: mutants and gatesim
 'u_partition_nw' in dotted scope"). The monitor was withdrawn, since the sign-off's views of the design share
 only the ports. The five survivors 2, 8, 13, 16 and 99 stay listed here as survivors; no test that catches them
 has been written.
+
+Partition draw and two more bench runs
+--------------------------------------
+
+The partition's sign-off tests it through the top bench, with the four partition instances as the design under
+test. Until commit 061536b its bench took only ``+test=workload``, and the partition's draw of run 31's whole
+sign-off left six survivors: 21, 27 and 29 over all modules (90%) and 95, 105 and 111 in control logic (85%).
+The partition's bench now takes all of the top's runs, and two additions answer the two survivors that change
+results:
+
+* Survivor 21, one Booth digit of the exp2 weight stuck at 1 (``rtl/wau_slice_score.sv``, line 52), changes
+  the weight of a score that clamps. ``+test=normalizer`` now also sends eight windows of two keys: one clamps to
+  2047 (fraction 15) or -2048 (fraction 0), and the other scores inside the range with the same integer part,
+  so that both weights count in full. The bench checks that the crafted scores are the ones meant.
+* Survivor 111, ``tail_valid`` inverted in the slice queue's ``push_to_head``, loses a query that reaches the
+  queue in the cycle in which the slice's only query retires. The new ``+test=queue`` fills the four slices
+  with short windows and sends a fifth query after a delay that grows by one cycle a round, 64 rounds.
+
+With both, ``signoff run signoff/wau_partition.toml --only bench,coverage,gatesim,mutants`` catches 29 of 30 over
+all modules (96.7%: survivor 29, a constant in the growth shift's memory, is caught by ``+test=registers``, and
+21 by ``+test=normalizer``) and 18 of 20 in control logic (90%: 111 by ``+test=queue``), with 100% of lines and
+branches. The three partition survivors left, 27, 95 and 105, change only the slice's busy flag or the credit
+term of the slice gate's enable, so the gate stays open longer or its busy term drops while the spine's own
+slice enable holds the gate open; no output changes, and none of them has a test.
+
+The top's draw is unchanged by the two runs: ``signoff run signoff/wau_top.toml --only
+bench,coverage,gatesim,mutants`` on commit 061536b catches 26 of 30 (86.7%) and 19 of 20 (95%), with the
+same survivors 2, 8, 13, 16 and 99 as above, and 100% of lines and branches.

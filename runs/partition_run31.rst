@@ -24,7 +24,7 @@ Sign-off
 --------
 
 ``signoff run signoff/wau_partition.toml`` (whole, both modes, ``-j 4``; excerpt in
-``runs/signoff_wau_partition.txt``) says SIGNOFF PASS with 28 checks passed: setup +3.15 ps at SS, hold +5.53 ps
+``runs/signoff_wau_partition_run31.txt``) says SIGNOFF PASS with 28 checks passed: setup +3.15 ps at SS, hold +5.53 ps
 at SS, +11.72 ps at TT and +5.76 ps at FF (an estimate where a path meets a memory, whose view is typical-only),
 clock slew 44.9 ps at typical, port skew 36.1 ps at SS, IR drop 0.37% (an estimate), 40,322 cells, 29.6 mW. Its
 ``record`` check compared the figures with ``runs/signoff.csv`` and passed. The first attempt of this run
@@ -46,3 +46,13 @@ Own checks
 
 ``scripts/scan_shift.sh wau_partition build/wau_partition/final.odb`` passes on both chains (54 s), and
 ``scripts/slvt_share.py`` gives 0.57% SLVT (228 of 40,322 cells).
+
+Sign-off with the bench of commit 061536b
+-----------------------------------------
+
+The bench gained two runs' worth of checks (clamped scores in ``+test=normalizer`` and the new ``+test=queue``),
+and the partition's bench now takes all 12 runs (``runs/mutants.rst``). ``signoff run
+signoff/wau_partition.toml --record -j 4`` on the same layout (excerpt in ``runs/signoff_wau_partition.txt``)
+says SIGNOFF PASS with 27 checks passed and writes its figures to ``runs/signoff.csv``, so its ``record`` check
+is not applicable there. Timing, slew, drop and power are run 31's; mutants are 96.7% over all modules and 90% in
+control logic (run 31: 90% and 85%), with 100% of lines and branches.

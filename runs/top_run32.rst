@@ -40,7 +40,7 @@ Sign-off
 --------
 
 ``signoff run signoff/wau_top.toml --record`` (whole, both modes, all corners, ``-j 12``; excerpt in
-``runs/signoff_wau_top.txt``, run 30's in ``runs/signoff_wau_top_run30.txt``) says SIGNOFF PASS with 29 checks
+``runs/signoff_wau_top_run32.txt``, run 30's in ``runs/signoff_wau_top_run30.txt``) says SIGNOFF PASS with 29 checks
 passed. A first whole run on the same layout passed every item of every check it finished and failed slack,
 electrical and clocks only on run 30's pending rows, under which nothing failed any more; it was stopped before
 its drc step, the rows were removed, and the run above is the one that counts.
@@ -74,3 +74,12 @@ Stage table (``scripts/stage_table.py wau_top``):
 | global route | -9.7 | -18.8 | 5.1 | 0 | - | 94079 (78%) |
 | detailed route | -38.8 | -650.6 | 1.9 | - | 0 | 94079 (78%) |
 | timing ECO | 0.9 | 0.0 | 5.0 | - | - | 94079 (78%) |
+
+Sign-off with the bench of commit 061536b
+-----------------------------------------
+
+After the bench gained its clamped-score windows and the queue run (``runs/mutants.rst``), ``signoff run
+signoff/wau_top.toml -j 10`` ran whole again on the same layout (excerpt in ``runs/signoff_wau_top.txt``) and says
+SIGNOFF PASS with 30 checks passed, ``record`` among them (24 figures compared with ``runs/signoff.csv``, which the
+partition's run of the same bench had just rewritten). Timing, slew, drop and power are those above; mutants are
+86.7% and 95%, with 100% of lines and branches.

@@ -13,10 +13,11 @@ crossbar, result drain and the AXI4-Lite registers).
 ![The top after detailed routing and its timing ECO (run 32)](runs/wau_top_routed.png)
 
 **Status: both levels are signed off.** The partition (run 31: run 29's routed layout with its timing ECO run
-again by the committed flow, 49 threshold-voltage swaps and 8 buffers) has a whole sign-off run in both modes that
-says SIGNOFF PASS with 28 checks (`runs/partition_run31.rst`). The top (run 32, placed and routed from the
-floorplan on run 31's finished views, with a timing ECO of 98 swaps and 5 buffers) has a whole sign-off run in
-both modes that says SIGNOFF PASS with 29 checks (`runs/top_run32.rst`). Flat timing across both levels passes at
+again by the committed flow, 49 threshold-voltage swaps and 8 buffers) and the top (run 32, placed and routed
+from the floorplan on run 31's finished views, with a timing ECO of 98 swaps and 5 buffers) each have a whole
+sign-off run in both modes that says SIGNOFF PASS, first on the bench of their commits (28 and 29 checks) and
+again on the bench of commit 061536b, which added two runs (27 checks with `--record` at the partition, 30 at
+the top; `runs/partition_run31.rst`, `runs/top_run32.rst`). Flat timing across both levels passes at
 SS and FF, and the scan shift simulation passes on every chain of both final databases. `signoff/pending` holds
 only the two cell-count rows, where the design is larger than the plan's estimates. The RTL is frozen at commit
 8e141ea (`runs/rtl_freeze.rst`).
@@ -36,7 +37,7 @@ and the SDC's uncertainty. Figures that rest on the memories' typical-only or ab
 | Sustained rate | >= 75% of peak (3.0 keys per cycle at 16 lanes) | 3.115 keys per cycle, 77.9% (bench `+test=workload`) | sign-off bench |
 | Read latency | <= 8 cycles, equal for near and far banks | 6 cycles; the latency assertions were evaluated on all 12,883 cycles after reset | `scripts/measure_latency.py` |
 | Bank arbitration | one cycle, round robin | the arbiter assertions ran in all 8 arbiters, with 7,028 request-cycles waiting | `scripts/measure_latency.py` |
-| Coverage | 90% of lines and branches | top 100% and 100%, partition 98.9% and 99.1% | sign-off coverage, in CI |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (partition 98.9% and 99.1% before its bench took all 12 runs) | sign-off coverage, commit 061536b; in CI at the top |
 | Partition cells | about 26,000 (ceiling 78,000) | 35,089 at synthesis, 40,322 placed (LANES 16); open in `signoff/pending` | runs 18 and 31 |
 | Spine cells | about 17,000 (ceiling 51,000) | 28,054 at synthesis, 38,735 placed; open in `signoff/pending` | run 32 |
 | Partition utilization | 54% | 54.0% at the floorplan, 57.4% after routing | `scripts/measure_floorplan.sh`, run 18 |

@@ -32,7 +32,7 @@ taps, except where marked.
 | 20 | wau_top | 28,059 | global_route, stopped: overflow not cleared after 17 extra iterations (60 um spine) | -46.1 at cts | -105.0 | +6.7 | not cleared | | | | top_spine_width.rst |
 | 21 | wau_top | 28,059 | global_route, trial with an 80 um spine on run 16's views | -3.7 | -6.4 | -8.4 | 0 | | | | top_spine_width.rst |
 | 22 | wau_top | 28,054 | detail_route, stopped in its fourth iteration (2,276 markers after the third); continued as run 24 | -10.8 at global_route | -82.8 | -12.9 | 0 | | 94,082 with the partitions | 39,417 | stage table below |
-| 23 | wau_partition | 35,094 | timing ECO on run 18's routed database, GDS, whole sign-off: SIGNOFF PASS | +2.8 (sign-off +2.84) | 0.0 | +7.0 (sign-off +6.97) | 0 | 0 | 12,442 | 40,314 | timing_eco.rst, signoff_wau_partition.txt |
+| 23 | wau_partition | 35,094 | timing ECO on run 18's routed database, GDS, whole sign-off: SIGNOFF PASS | +2.8 (sign-off +2.84) | 0.0 | +7.0 (sign-off +6.97) | 0 | 0 | 12,442 | 40,314 | timing_eco.rst, signoff_wau_partition_run23.txt |
 | 24 | wau_top | 28,054 | run 22's global route, detailed route again (0 markers after 1 h 36 min on 8 threads), threshold-voltage ECO (243 swaps), GDS, whole sign-off: every item of 21 checks passes (most failed only on stale pending rows), structure and crossings pass after new configuration entries, slack, clocks, electrical, ir, rtl, equiv and macros open | +3.3 (sign-off -165.8) | 0.0 | -39.2 (sign-off -21.5) | 0 | 0 | 94,082 with the partitions | 39,417 | top_first_signoff.rst, signoff_wau_top_run24.txt, flat_timing_run24.txt |
 | 25 | wau_top | 28,054 | run 24's swaps plus a buffer phase (1,789 hold and clock buffers), stopped in the third detailed-route iteration by DRT-1231 (no access point for a scan input beside a new buffer) | | | | | 910 after the second iteration | | | top_first_signoff.rst |
 | 26 | wau_top | 28,054 | as run 25, with the nets of the cells beside each new buffer routed again; started in a scratch folder and stopped unfinished to land this state, so it has no figure | | | | | | | | top_first_signoff.rst |
@@ -40,8 +40,8 @@ taps, except where marked.
 | 28 | wau_top | 28,054 (run 24's netlist) | run 27's detailed placement, tree again with clusters of 20 within 40 um and 10 ps hold margin, global route with the 30% slew margin, detailed route to 0 markers and 0 antenna violations in 2 h 12 min on 8 threads, threshold-voltage ECO (144 swaps), GDS, whole sign-off: 24 checks pass, setup closes, hold, signal and clock slew, port skew and IR drop open | +2.55 (sign-off +2.55) | 0.0 | -20.8 (sign-off -14.1) | 0 | 0 | 94,097 with the partitions | 39,202 | top_run28.rst, signoff_wau_top_run28.txt, flat_timing_run28.txt |
 | 29 | wau_partition | 35,094 | GDS, whole sign-off: SIGNOFF PASS. Rebuilt from the committed flow on 8 threads after the build folder was lost: placement and tree equal run 18's, detailed routing differs (0 markers); the ECO's swaps (49) left 8 normalizer clock pins at 67.1 ps at typical (a sign-off run on that state failed clocks only), and its buffer phase (1 clock buffer, 5 hold buffers) routed clean | +2.5 (sign-off +2.49) | 0.0 | +1.5 (sign-off +4.82) | 0 | 0 | 12,442 | 40,320 | partition_run29.rst, signoff_wau_partition_run29.txt |
 | 30 | wau_top | 28,059 | GDS, whole sign-off, on run 29's views: from the floorplan on 10 threads with the partitions balanced on their registers' mean latency, entry lockups clocked from the partition pins, far leaves split, 30 ps more hold aimed at the link inputs and denser straps over the bitmap memory; detailed route to 0 markers in 1 h 11 min, swaps-only ECO (40); the ECO's buffer phase stopped on DRT-1231 in a trial and is off. Sign-off: 25 checks pass, hold at FF on one endpoint, signal slew, clock slew and port skew open | +2.4 (sign-off 0.0 where the entry lockups borrow) | 0.0 | -19.3 (sign-off -19.3) | 0 | 0 | 94,047 with the partitions | 38,354 | top_run30.rst, signoff_wau_top_run30.txt, flat_timing_run30.txt |
-| 31 | wau_partition | 35,094 | run 29's routed database, timing ECO again with the buffer phase that finds its cells by a placement snapshot and buffers slew (49 swaps, 1 clock, 2 slew and 5 hold buffers, 766 nets routed again to 0 markers), GDS, views with the fast clock-to-output arcs lowered and input slew limits, whole sign-off: SIGNOFF PASS | +3.2 (sign-off +3.15) | 0.0 | +2.2 (sign-off +5.53) | 0 | 0 | 12,442 | 40,322 | partition_run31.rst, signoff_wau_partition.txt |
-| 32 | wau_top | 28,054 | GDS, whole sign-off: SIGNOFF PASS. From the floorplan on 10 threads on run 31's finished views (fast clock-to-output arcs lowered, input slew limits); detailed route to 0 markers in 1 h 10 min, ECO of 98 swaps and a buffer phase (2 clock, 3 slew buffers) routed again to 0 markers | +0.9 (sign-off 0.0 where the entry lockups borrow) | 0.0 | +5.0 (sign-off +3.19 at FF) | 0 | 0 | 94,079 with the partitions | 38,735 | top_run32.rst, signoff_wau_top.txt, flat_timing_run32.txt |
+| 31 | wau_partition | 35,094 | run 29's routed database, timing ECO again with the buffer phase that finds its cells by a placement snapshot and buffers slew (49 swaps, 1 clock, 2 slew and 5 hold buffers, 766 nets routed again to 0 markers), GDS, views with the fast clock-to-output arcs lowered and input slew limits, whole sign-off: SIGNOFF PASS | +3.2 (sign-off +3.15) | 0.0 | +2.2 (sign-off +5.53) | 0 | 0 | 12,442 | 40,322 | partition_run31.rst, signoff_wau_partition_run31.txt, signoff_wau_partition.txt |
+| 32 | wau_top | 28,054 | GDS, whole sign-off: SIGNOFF PASS. From the floorplan on 10 threads on run 31's finished views (fast clock-to-output arcs lowered, input slew limits); detailed route to 0 markers in 1 h 10 min, ECO of 98 swaps and a buffer phase (2 clock, 3 slew buffers) routed again to 0 markers | +0.9 (sign-off 0.0 where the entry lockups borrow) | 0.0 | +5.0 (sign-off +3.19 at FF) | 0 | 0 | 94,079 with the partitions | 38,735 | top_run32.rst, signoff_wau_top_run32.txt, signoff_wau_top.txt, flat_timing_run32.txt |
 
 The routed figures of runs 16 and 18 come from the flow's own extraction, which then took every via as ideal
 (``runs/timing_eco.rst``); from run 23 it uses the platform's via resistance and equals sign-off's. Their hold figure is a scan input
@@ -50,6 +50,11 @@ after extraction, reads the partition's hold at FF as -4.1 ps (run 18, 3 memory 
 sign-off figures of each run are in ``runs/signoff.csv`` and in the README.
 
 Stage table of run 32 (``scripts/stage_table.py wau_top``), on partition run 31's views, is in ``runs/top_run32.rst``.
+
+The layouts of runs 31 and 32 were signed off once more, whole, with the bench of commit 061536b, which added
+clamped-score windows and the queue run (``runs/mutants.rst``): both SIGNOFF PASS (``runs/signoff_wau_partition.txt``,
+``runs/signoff_wau_top.txt``; the first sign-offs are in ``signoff_wau_partition_run31.txt`` and
+``signoff_wau_top_run32.txt``). No layout changed, so these runs have no row of their own.
 
 Stage table of run 30 (``scripts/stage_table.py wau_top``), on partition run 29's views.
 
