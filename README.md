@@ -37,7 +37,7 @@ and the SDC's uncertainty. Figures that rest on the memories' typical-only or ab
 | Sustained rate | >= 75% of peak (3.0 keys per cycle at 16 lanes) | 3.115 keys per cycle, 77.9% (bench `+test=workload`) | sign-off bench |
 | Read latency | <= 8 cycles, equal for near and far banks | 6 cycles; the latency assertions were evaluated on all 12,883 cycles after reset | `scripts/measure_latency.py` |
 | Bank arbitration | one cycle, round robin | the arbiter assertions ran in all 8 arbiters, with 7,028 request-cycles waiting | `scripts/measure_latency.py` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels (partition 98.9% and 99.1% before its bench took all 12 runs) | sign-off coverage, commit 061536b; in CI at the top |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (partition 98.9% and 99.1% before its bench took all 12 runs) | sign-off coverage, commit 061536b; in CI at both levels |
 | Partition cells | about 26,000 (ceiling 78,000) | 35,089 at synthesis, 40,322 placed (LANES 16); open in `signoff/pending` | runs 18 and 31 |
 | Spine cells | about 17,000 (ceiling 51,000) | 28,054 at synthesis, 38,735 placed; open in `signoff/pending` | run 32 |
 | Partition utilization | 54% | 54.0% at the floorplan, 57.4% after routing | `scripts/measure_floorplan.sh`, run 18 |
