@@ -838,4 +838,6 @@ The limits that the sign-off command checks stand in
        by ``scripts/check_floorplan.tcl``
    * - size
      - about 26,000 cells per partition, 17,000 in the spine
-     - 35,089 and 28,054 at synthesis (LANES 16)
+     - 35,089 and 28,054 at synthesis (LANES 16); at 16 lanes the
+       trials of ``runs/size_attempts.rst`` came no nearer than 34,420 and
+       27,123, and 8 lanes give 29,365 at half the peak rate

@@ -38,8 +38,8 @@ and the SDC's uncertainty. Figures that rest on the memories' typical-only or ab
 | Read latency | <= 8 cycles, equal for near and far banks | 6 cycles; the latency assertions were evaluated on all 12,883 cycles after reset | `scripts/measure_latency.py` |
 | Bank arbitration | one cycle, round robin | the arbiter assertions ran in all 8 arbiters, with 7,028 request-cycles waiting | `scripts/measure_latency.py` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (partition 98.9% and 99.1% before its bench took all 12 runs) | sign-off coverage, commit 061536b; in CI at both levels |
-| Partition cells | about 26,000 (ceiling 78,000) | 35,089 at synthesis, 40,322 placed (LANES 16); open in `signoff/pending` | runs 18 and 31 |
-| Spine cells | about 17,000 (ceiling 51,000) | 28,054 at synthesis, 38,735 placed; open in `signoff/pending` | run 32 |
+| Partition cells | about 26,000 (ceiling 78,000) | 35,089 at synthesis, 40,322 placed (LANES 16); open in `signoff/pending` after three attempts, best 34,420 at synthesis (`runs/size_attempts.rst`) | runs 18, 31 and 33 to 37 |
+| Spine cells | about 17,000 (ceiling 51,000) | 28,054 at synthesis, 38,735 placed; open in `signoff/pending`, best 27,123 at synthesis (`runs/size_attempts.rst`) | runs 32, 38 and 39 |
 | Partition utilization | 54% | 54.0% at the floorplan, 57.4% after routing | `scripts/measure_floorplan.sh`, run 18 |
 | Channels between partitions | <= 12 um | 10.15 um, no cells in them | run 22, `scripts/measure_floorplan.sh` |
 | SLVT share | <= 28% at each level | partition 0.57% (run 31), top 0.82% (run 32), final databases | `scripts/slvt_share.py` |

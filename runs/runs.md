@@ -42,6 +42,13 @@ taps, except where marked.
 | 30 | wau_top | 28,059 | GDS, whole sign-off, on run 29's views: from the floorplan on 10 threads with the partitions balanced on their registers' mean latency, entry lockups clocked from the partition pins, far leaves split, 30 ps more hold aimed at the link inputs and denser straps over the bitmap memory; detailed route to 0 markers in 1 h 11 min, swaps-only ECO (40); the ECO's buffer phase stopped on DRT-1231 in a trial and is off. Sign-off: 25 checks pass, hold at FF on one endpoint, signal slew, clock slew and port skew open | +2.4 (sign-off 0.0 where the entry lockups borrow) | 0.0 | -19.3 (sign-off -19.3) | 0 | 0 | 94,047 with the partitions | 38,354 | top_run30.rst, signoff_wau_top_run30.txt, flat_timing_run30.txt |
 | 31 | wau_partition | 35,094 | run 29's routed database, timing ECO again with the buffer phase that finds its cells by a placement snapshot and buffers slew (49 swaps, 1 clock, 2 slew and 5 hold buffers, 766 nets routed again to 0 markers), GDS, views with the fast clock-to-output arcs lowered and input slew limits, whole sign-off: SIGNOFF PASS | +3.2 (sign-off +3.15) | 0.0 | +2.2 (sign-off +5.53) | 0 | 0 | 12,442 | 40,322 | partition_run31.rst, signoff_wau_partition_run31.txt, signoff_wau_partition.txt |
 | 32 | wau_top | 28,054 | GDS, whole sign-off: SIGNOFF PASS. From the floorplan on 10 threads on run 31's finished views (fast clock-to-output arcs lowered, input slew limits); detailed route to 0 markers in 1 h 10 min, ECO of 98 swaps and a buffer phase (2 clock, 3 slew buffers) routed again to 0 markers | +0.9 (sign-off 0.0 where the entry lockups borrow) | 0.0 | +5.0 (sign-off +3.19 at FF) | 0 | 0 | 94,079 with the partitions | 38,735 | top_run32.rst, signoff_wau_top_run32.txt, signoff_wau_top.txt, flat_timing_run32.txt |
+| 33 | wau_partition | 43,392 | detail_place, size trial: the platform's area script in ABC | +27.3 | 0.0 | | not routed | not routed | | 44,673 | size_attempts.rst |
+| 34 | wau_partition | 34,420 | detail_place, size trial: flattened hierarchy | -0.03 | -0.0 | | not routed | not routed | | 36,818 | size_attempts.rst |
+| 35 | wau_partition | 34,963 | detail_place, size trial: area script and flattened hierarchy | +32.3 | 0.0 | | not routed | not routed | | 36,072 | size_attempts.rst |
+| 36 | wau_partition | 34,779 | detail_place, size trial: one rescale shifter per accumulator channel (trial RTL, not committed) | +0.13 | 0.0 | | not routed | not routed | | 36,909 | size_attempts.rst |
+| 37 | wau_partition | 29,365 | synthesis only, size trial: LANES 8 | | | | | | | | size_attempts.rst |
+| 38 | wau_top | 27,123 | synthesis only, size trial: the platform's area script in ABC | | | | | | | | size_attempts.rst |
+| 39 | wau_top | 29,447 | synthesis only, hierarchy kept to count the spine's units | | | | | | | | size_attempts.rst |
 
 The routed figures of runs 16 and 18 come from the flow's own extraction, which then took every via as ideal
 (``runs/timing_eco.rst``); from run 23 it uses the platform's via resistance and equals sign-off's. Their hold figure is a scan input
