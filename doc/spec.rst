@@ -33,7 +33,10 @@ The whole block is about 121,000 cells and 21 macros. The slice width
 slice scores one key per cycle, so the peak rate is four keys per cycle. At
 8 lanes a key takes two cycles and the peak is two. Cells are counted at
 the first synthesis, and ``LANES`` is then set to come nearest the planned
-26,000 cells per partition.
+26,000 cells per partition. Neither width comes near it (35,089 cells at 16
+lanes, 29,365 at 8), so ``LANES`` stays at 16, because 8 lanes would halve
+the peak rate for a partition still 13% over the estimate
+(``runs/size_attempts.rst``).
 
 The ports, registers and ordering rules are given in :doc:`interface`. This
 document defines the function and the implementation.
