@@ -57,7 +57,7 @@ Python 3 with NumPy. Make `build/` a link to a folder outside the checkout befor
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI: model self-test, unit benches, four-state reset check, the self-tests of the latency, SLVT share, flat timing, clock report and view-finishing scripts (the scan shift and idle power self-tests run by hand, since each builds a gate-level model), `signoff --only lock,design,bench,coverage,mutants` at the top and `lock,design,coverage` at the partition, the partition flow through placement, the floorplan check and `signoff --early` at both levels; ends with `N passed, N failed`; 11 of 11 steps passed in a fresh clone with an empty HOME in about 29 minutes (commit f46322c) |
+| `bash .ci/run` | the CI: model self-test, unit benches, four-state reset check, the self-tests of the latency, SLVT share, flat timing, clock report and view-finishing scripts (the scan shift and idle power self-tests run by hand, since each builds a gate-level model), `signoff --only lock,design,bench,coverage,mutants` at the top and `lock,design,coverage` at the partition, the partition flow through placement, the floorplan check and `signoff --early` at both levels; ends with `N passed, N failed`; 11 of 11 steps passed in a fresh clone with an empty HOME in about 27 minutes (commit a9488ce) |
 | `bash scripts/bench.sh` | the top-level testbench, every run |
 | `bash tests/unit/run.sh` | the unit benches |
 | `bash scripts/xcheck.sh` | the four-state Icarus run after reset |
