@@ -38,8 +38,11 @@ endef
 PARTITION_VIEWS := $(foreach view,wau_partition.lef wau_partition_slow.lib wau_partition_fast.lib \
   wau_partition_typical.lib wau_partition_clock_slow.txt wau_partition_clock_fast.txt \
   wau_partition_clock_typical.txt,$(BUILD)/wau_partition/$(view))
-LEVEL_INPUTS.wau_partition := flow/wau_partition/config.mk constraints/wau_partition.func.sdc
-LEVEL_INPUTS.wau_top := flow/wau_top/config.mk constraints/wau_top.func.sdc $(PARTITION_VIEWS)
+# A level's Tcl files beside its configuration (its layer RC file) count as its inputs too.
+LEVEL_INPUTS.wau_partition := flow/wau_partition/config.mk $(wildcard flow/wau_partition/*.tcl) \
+  constraints/wau_partition.func.sdc
+LEVEL_INPUTS.wau_top := flow/wau_top/config.mk $(wildcard flow/wau_top/*.tcl) constraints/wau_top.func.sdc \
+  $(PARTITION_VIEWS)
 
 # Synthesis
 define synth_rules

@@ -52,3 +52,7 @@ top_supply_layer = "M9"
 figure = "sustained_share_of_peak"
 value = "bench_keys_per_cycle / bench_peak_keys_per_cycle"
 min = 0.75
+
+[[goal]]
+figure = "die_area_um2"
+max = 123600

@@ -4,12 +4,21 @@
 set ::env(SESSION_CORNERS) "slow fast typical"
 
 # Targets of the ECO
-# Setup is mended to a small margin, since this extraction equals sign-off's. Hold is mended with 6 ps of margin,
-# because a block's internal hold reads 4 to 6 ps worse in flat timing across both levels than alone. Clock slew is
-# mended to 0.5 ps under the specification's 60 ps at the typical corner.
-set ::setup_margin 2.0
-set ::hold_margin 6.0
-set ::clock_slew_limit 59.5
+# Setup is mended to 3 ps above zero, so that closure holds against the few ps by which one detailed routing of a
+# placement differs from another; this extraction equals sign-off's. Hold is mended with 6 ps of margin, because a
+# block's internal hold reads 4 to 6 ps worse in flat timing across both levels than alone. Clock slew is mended
+# to 0.5 ps under the specification's 60 ps at the typical corner. A level may set its own aims in its
+# configuration (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_CLOCK_SLEW_LIMIT, in ps).
+proc eco_aim { name default } {
+  if { [info exists ::env($name)] && $::env($name) != "" } {
+    return $::env($name)
+  }
+  return $default
+}
+set ::setup_margin [eco_aim ECO_SETUP_MARGIN 3.0]
+set ::hold_margin [eco_aim ECO_HOLD_MARGIN 6.0]
+set ::clock_slew_limit [eco_aim ECO_CLOCK_SLEW_LIMIT 59.5]
+puts "ECO aims: setup $::setup_margin ps, hold $::hold_margin ps, clock slew $::clock_slew_limit ps at typical"
 set ::max_rounds 40
 # Signal slew is mended to 10% under the kit's 320 ps at the slow corner, since the new wires are only extracted
 # after the ECO. Clock buffers go half way to registers more than 40 um from their net's driver.

@@ -30,8 +30,16 @@ proc read_physical_views { } {
 }
 
 # Set wire parasitics, routing layers and unusable cells
+# A level may give a file of its own layer and via resistance and capacitance, read after the platform's, where its
+# wires differ from the designs that the platform's values were fitted on (LAYER_RC_FILE).
 proc set_flow_environment { } {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if { [info exists ::env(LAYER_RC_FILE)] && $::env(LAYER_RC_FILE) != "" } {
+    if { ![file readable $::env(LAYER_RC_FILE)] } {
+      error "LAYER_RC_FILE $::env(LAYER_RC_FILE) can't be read"
+    }
+    source $::env(LAYER_RC_FILE)
+  }
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_dont_use $::env(DONT_USE_CELLS)
@@ -131,8 +139,11 @@ proc annotate_layout { spef } {
 }
 
 # Write a stage's database
+# The database is written beside its name and then renamed, so that a session cut short leaves no partial
+# database that make would take as built.
 proc save_stage { stage } {
-  write_db $::build_dir/$stage.odb
+  write_db $::build_dir/$stage.odb.partial
+  file rename -force $::build_dir/$stage.odb.partial $::build_dir/$stage.odb
 }
 
 # Summarize slack, area and placement legality
