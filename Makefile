@@ -179,8 +179,14 @@ HANDOFF_FILES.wau_partition := $(BUILD)/wau_partition/final.gds $(PARTITION_VIEW
 HANDOFF_FILES.wau_top := $(BUILD)/wau_top/final.gds $(TOP_VIEWS) $(BUILD)/wau_top/final.v \
   $(BUILD)/wau_top/abstract_slow.spef constraints/wau_top.func.sdc constraints/wau_top.shift.sdc
 
+# The flat view joins both final netlists into one file, beside both levels' parasitics and the flat constraints of
+# each mode, and is read back and timed at SS and FF from that folder alone.
+HANDOFF_FLAT_INPUTS := $(BUILD)/wau_top/final.v $(BUILD)/wau_partition/final.v $(BUILD)/wau_top/abstract_slow.spef \
+  $(BUILD)/wau_partition/abstract_slow.spef scripts/flat_netlist.sh scripts/flat_netlist.tcl \
+  $(foreach level,$(LEVELS),constraints/$(level).func.sdc constraints/$(level).shift.sdc)
+
 .PHONY: handoff
-handoff: $(HANDOFF_FILES.wau_partition) $(HANDOFF_FILES.wau_top)
+handoff: $(HANDOFF_FILES.wau_partition) $(HANDOFF_FILES.wau_top) $(HANDOFF_FLAT_INPUTS)
 	@for level in $(LEVELS); do \
 	  rm -rf $(BUILD)/handoff/$$level; mkdir -p $(BUILD)/handoff/$$level; \
 	done
@@ -192,7 +198,10 @@ handoff: $(HANDOFF_FILES.wau_partition) $(HANDOFF_FILES.wau_top)
 	  mv $(BUILD)/handoff/$$level/abstract_slow.spef $(BUILD)/handoff/$$level/$$level.spef; \
 	  (cd $(BUILD)/handoff/$$level && sha256sum * > SHA256SUMS); \
 	done
-	@echo "handoff: views of $(LEVELS) under $(BUILD)/handoff"
+	bash scripts/flat_netlist.sh --top-netlist $(BUILD)/wau_top/final.v --partition-netlist $(BUILD)/wau_partition/final.v \
+	  --top-spef $(BUILD)/wau_top/abstract_slow.spef --partition-spef $(BUILD)/wau_partition/abstract_slow.spef \
+	  --out $(BUILD)/handoff/flat
+	@echo "handoff: views of $(LEVELS) and the flat view under $(BUILD)/handoff"
 
 # Continuous integration
 ci-flow: wau_partition-global_place

@@ -3,24 +3,81 @@ Design review
 
 The plan of Thirsk-WAU, which became :doc:`spec`, was reviewed against the
 block's requirements before any design work. Each finding was worked through
-as a concrete case, and the plan was then fixed. Rows R1 to R13 are the findings of that review. Rows C1
-to C4 are further cases found while the interfaces were fixed from the plan.
+as a concrete case, and the plan was then fixed. Rows R1 to R13 are the
+findings of that review. Rows C1 to C4 are further cases found while the
+interfaces were fixed from the plan, and C5 was added with a later change to
+the issuer's query-slot timing.
 
-The table gives the failing case, its severity, the fix or the reason for
-none, and the test or run that covers it. Bench runs are selected with the
-``+test`` plusarg of the top-level testbench. The sign-off ``gatesim`` check
-runs every bench run on the synthesized and the final netlist of a level,
-from three random starts and from all ones.
+For every row the table gives the failing case, its severity, the fix or the
+reason for none, the test or run that covers the fault, and whether that test
+runs in ``make signoff``. A row counts as covered only where the named test
+checks the fault itself. Where nothing does, the row says so.
+
+
+Where the tests run
+-------------------
+
+``make signoff`` runs the whole ``signoff run`` of the partition and of the
+top, in both modes, and then the project's own checks. The unit benches and
+the self-tests of the model and of the scripts run in CI (``.ci/run``) and
+not in ``make signoff``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 32 8 28 27
+   :widths: 26 50 24
+
+   * - Test
+     - What it runs
+     - In ``make signoff``
+   * - bench runs (``+test=NAME``)
+     - The 12 runs of the top-level testbench, selected with the ``+test``
+       plusarg. Sign-off ``bench`` runs them on the RTL, and ``gatesim`` on
+       the synthesized and the final netlist from three random starts and
+       from all ones. The partition's sign-off runs them with the partition
+       in all four instances.
+     - yes, at both levels
+   * - RTL assertions
+     - Immediate assertions in the RTL, compiled into the RTL runs of the
+       bench. Synthesis removes them, so ``gatesim`` does not evaluate them.
+     - yes
+   * - sign-off checks
+     - The checks that ``signoff help checks`` lists (for example ``size``,
+       ``macros``, ``routing``, ``power``, ``goals`` and ``lock``), in the
+       whole run of each level.
+     - yes
+   * - own checks
+     - ``scripts/xcheck.sh``, ``scripts/scan_shift.sh`` at both levels,
+       ``scripts/flat_timing.sh``, ``scripts/measure_latency.py``,
+       ``scripts/slvt_share.py``, ``scripts/measure_floorplan.sh`` (the
+       floorplan check on both final databases) and
+       ``scripts/idle_power.py``.
+     - yes
+   * - unit benches
+     - ``tests/unit``: the wrappers, the drain, the configuration
+       registers, the partition, the spine and the attention slice at 16 and
+       8 lanes (``make unit``).
+     - CI only
+   * - reference model self-test
+     - ``python3 model/wau_model.py selftest``
+     - CI only
+   * - reference model rate run
+     - ``python3 model/wau_model.py rate``, run by hand
+     - no
+
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 22 30 10
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - In ``make signoff``
    * - R1
      - A core reset arrives while a partition's slice enable is 0. No gated
        edge comes during the reset, so the output buffer pointers and
@@ -31,10 +88,18 @@ from three random starts and from all ones.
        partition's enable registers reset to 1, and the minimum ``rst_n``
        length of 8 cycles counts the synchronizer, the port registers, the
        gate latch and two gated edges.
-     - ``+test=reset`` at the minimum length
-       from a random state, with an access in the first cycle allowed.
-       Four-state Icarus run, ``scripts/xcheck.sh``.
-       Sign-off ``gatesim`` on the final netlists, from random starts.
+     - ``+test=reset`` and ``+test=idle`` start from random register values
+       (``+verilator+rand+reset+2``) and reset at the minimum lengths. The
+       bench fails if a ready or ``result_valid`` is high during the reset
+       and the bitmap clear, or if any result arrives that it does not
+       expect. ``+test=idle`` also resets with every gate shut and offers a
+       query in the first allowed cycle. ``gatesim`` repeats every run from
+       three random starts and from all ones. The partition unit bench
+       resets from the power-up state with both gates shut and checks the
+       buffer pointers, credits and port registers. ``scripts/xcheck.sh``
+       checks that no control output is unknown after reset, but its all-X
+       start cannot show this fault.
+     - yes (unit bench in CI only)
    * - R2
      - An idle slice with its gate shut is sent a query. The enable reaches
        the gate through its port register and latch one edge after the
@@ -45,10 +110,14 @@ from three random starts and from all ones.
      - The spine raises each enable at least two cycles before a transfer.
        A busy flag in the partition holds the slice gate open until the last
        result has left.
-     - ``+test=idle``, one query to each slice after reset and after a
-       long idle, on RTL and in the sign-off ``gatesim`` runs. Assertions in
-       ``wau_gate_control`` and ``wau_partition`` that no transfer meets a
-       shut gate.
+     - ``+test=idle`` sends 36 isolated queries, each after 150 idle cycles
+       and with its result taken late, and two queries to slices that have
+       been idle for more than 2,500 cycles.
+       A lost query stops the run at its wait limit. RTL assertions in
+       ``wau_gate_control`` (no bank grant or slice transfer unless the
+       enable was high for two cycles) and in ``wau_partition`` (no
+       transfer at a shut gate).
+     - yes
    * - R3
      - Tile 1's first query is offered in the cycle after tile 0's
        ``query_last`` is accepted. It is taken because a tile is current, and
@@ -58,10 +127,16 @@ from three random starts and from all ones.
      - ``query_ready`` is low from ``query_last`` until the swap, every query
        carries its tile bit, and the swap waits for ``query_last`` to pass the
        mask unit.
-     - ``+test=tiles``, three tiles with slow tokens and back-to-back
-       queries, and a long gap inside one tile's queries while the next tile
-       is complete. Assertion in ``wau_tile_control`` that no query
-       is accepted between ``query_last`` and the swap.
+     - ``+test=tiles`` sends four tiles with slow tokens and back-to-back
+       queries across tile ends, holds back half of one tile's queries while
+       the next tile is complete, and sends three lone last queries whose
+       eight-word windows are still being read when the swap could come.
+       The bench fails on ``query_ready`` high in the cycle after
+       ``query_last``, on a query taken before its tile is complete, and on
+       a result scored against the wrong tile. RTL assertion in
+       ``wau_tile_control`` that no query is accepted between
+       ``query_last`` and the swap.
+     - yes
    * - R4
      - An empty tile, sent as a ``token_last`` marker alone, is followed by a
        query. No bank read is issued, so nothing reaches the slice and it
@@ -69,8 +144,11 @@ from three random starts and from all ones.
      - serious
      - The issuer ends every window with a last marker on ``slice_``, which
        carries no key when the window is empty.
-     - ``+test=empty``, empty tiles and queries in empty regions, each
-       returning zeros with the empty flag and its tag.
+     - ``+test=empty`` sends two empty tiles as a marker alone, with 6 and 8
+       queries, and queries in the empty regions of another tile. Each
+       result must be all zeros with the empty flag and its tag, and a
+       missing result stops the run.
+     - yes
    * - R5
      - With a registered valid/ready handshake on the partition's result
        port, ``result_ready`` toggling 1,1,0,0,1,1,1,0,1,1 loses tags 101 and
@@ -78,9 +156,13 @@ from three random starts and from all ones.
      - serious
      - The partition's result link is credit based, with a 4-entry queue for
        each partition in the drain that covers the round trip.
-     - ``+test=backpressure``, random ``result_ready`` with single-cycle
-       pulses and long stalls, one and four buffers busy, every tag
-       expected once.
+     - ``+test=backpressure`` (two seeds) drives ``result_ready`` in random
+       stretches of single-cycle pulses, single-cycle drops and stalls of 40
+       to 300 cycles. The bench matches every result to exactly one
+       expected tag and data, and fails on a result that is lost, repeated
+       or changed before it is taken. The partition and drain unit benches
+       drive the credit link with single-cycle pulses and long stalls.
+     - yes (unit benches in CI only)
    * - R6
      - With the kit's 256x128 model a duplicate token with key 0x0F, then
        0xF0, reads back 0xFF, and the third tile reads the OR of two tiles.
@@ -89,18 +171,27 @@ from three random starts and from all ones.
      - serious
      - The memory behaviour relied on is stated, and the project's own models
        with the LEF pins stand behind the wrappers.
-     - ``+test=empty`` and ``+test=workload`` with three
-       or more tiles, on RTL and in the sign-off ``gatesim`` runs, and a bitmap read of zero after the
-       clear that follows a full tile. Sign-off ``macros`` check of
-       LEF, Liberty and model pins.
+     - ``+test=empty`` writes one position in each 8 by 8 block with 0x0F,
+       then 0xF0, some a third time, rewrites half of them in a later tile
+       that must read the rest as empty, and sends an empty tile over the
+       storage of a full one, which reads zero only after the bitmap clear.
+       ``+test=tiles`` and ``+test=workload`` reuse each tile's storage. The
+       RTL runs and ``gatesim`` use the project's models. Sign-off
+       ``macros`` compares the pins of LEF, Liberty and model. The wrappers
+       and partition unit benches check that a write replaces the word and
+       that a bitmap write changes only the masked bits.
+     - yes (unit benches in CI only)
    * - R7
      - A result is 128 data bits plus a tag and an empty flag, and the buffer
        word is 128 bits. Holding 256 tags in flops would cost about 2,300
        flops and a 256-way multiplexer in each partition.
      - serious
      - Each result takes two buffer words, so a buffer holds 128 results.
-     - ``+test=backpressure`` with ``result_ready`` low until every buffer is
-       full, then a drain that checks every tag and flag.
+     - ``+test=backpressure`` holds ``result_ready`` low while 600 queries
+       are offered and fails unless at least 512 results (four buffers of 128) are
+       held before ``query_ready`` stays low. The drain that follows checks
+       every tag, data word and empty flag.
+     - yes
    * - R8
      - A slice gets queries of 20, 3 and 20 keys. The short query's sums
        must leave the loop three cycles after they enter, while the
@@ -109,8 +200,14 @@ from three random starts and from all ones.
      - serious
      - The normalizer takes a query every 16 cycles, and the issuer starts a
        slice's next window no earlier than 16 cycles after its previous one.
-     - ``+test=normalizer`` against the reference model, and the rate of
-       ``+test=workload`` with the interval in place.
+     - ``+test=normalizer`` alternates 64-key windows with one-key, empty and
+       two-key windows, and sends eight one-key and eight empty windows in a
+       row, on random and extreme vectors, each result checked against the
+       bench's own arithmetic. The slice unit bench sends long, one-key and
+       long windows into one slice at 16 and 8 lanes. The sign-off ``goals``
+       check holds the rate of ``+test=workload`` to 75% of peak with the
+       interval in place.
+     - yes (unit bench in CI only)
    * - R9
      - Each macro is 16.72 x 84 um with its pins on one long edge and blocks
        M1 to M4. Two stacked take 168 of the partition's 173 um, so a fifth
@@ -119,10 +216,13 @@ from three random starts and from all ones.
      - serious
      - Three columns, each followed by a pin channel, counted in the
        outline.
-     - Scripted macro placement in the partition flow
-       (``flow/scripts/macro_place.tcl``), the CI floorplan check
-       (``make check-floorplan-wau_partition``) and the sign-off ``macros``
-       check.
+     - Sign-off ``macros`` (every macro inside the die and overlapping
+       nothing) and ``routing`` (every net routed, with no open) at the
+       partition. The floorplan check fails on a macro whose pins do not
+       face the spine and on a cell inside a macro keep-out. It runs on the
+       final databases through ``scripts/measure_floorplan.sh`` and on the
+       globally placed partition in CI.
+     - yes
    * - R10
      - Adding a macro power figure in the limits to the Liberty's own power
        counts every 256x128 at 6 mW instead of 3 mW.
@@ -130,17 +230,23 @@ from three random starts and from all ones.
      - The limits carry no macro power figure. The Liberty stands for the
        stated 3 mW per 256x128, and its 5.7 mW for the 64x64 is above the
        stated 1 mW and so on the strict side.
-     - Sign-off ``power`` check of the partition, whose instance report must
-       show about 3 mW for each 256x128.
+     - Not covered by a test. The sign-off ``lock`` check holds the limits
+       files to their locked copies, which carry no macro power figure, but
+       a sign-off configuration could still add one. The partition's
+       sign-off ``power`` check lists the power of each macro in its
+       instance report, and nothing compares it with 3 mW.
+     - no
    * - R11
      - A register on ``scan_en`` at the partition port is itself a scan flop,
        so the first 0 shifted through it takes the partition out of shift.
      - moderate
      - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are exempt from the
        port register rule.
-     - Scan shift simulation through every chain of the final netlist with an
-       alternating pattern (``scripts/scan_shift.sh``), which fails on a
-       broken or swapped chain in its self-test.
+     - ``scripts/scan_shift.sh`` shifts a coded pattern of ones and zeros
+       through every chain of each level's final netlist and fails on a
+       chain of the wrong length, polarity or source. Its self-test, a
+       swapped and a broken chain that must both fail, runs by hand.
+     - yes (self-test by hand)
    * - R12
      - At dilation 1 the row from x = 1 to 8 puts x = 1 and x = 8 in bank 1,
        and at dilation 2 the row from 2 to 16 puts 2 and 16 in bank 2. No map
@@ -149,8 +255,12 @@ from three random starts and from all ones.
      - The spreading claim is limited to rows aligned to 8 times the
        dilation, and the map with its y skew rests on the rate that the
        model measures.
-     - Reference model rate run on query-centred windows
-       (``model/wau_model.py rate``). Rate of ``+test=workload``.
+     - The model's rate run measures query-centred windows at mixed
+       dilation for the plain map and four y skews (:doc:`model`, Bank
+       map), and is run by hand. The sign-off ``goals`` check holds the
+       rate of ``+test=workload`` to 75% of peak. The model's self-test
+       fails when the RTL's bank map differs from the model's.
+     - yes (rate run by hand, self-test in CI only)
    * - R13
      - The locked cell counts of 52,000 and 34,000 are twice the planned
        sizes, so the size bar passes a netlist that has run away.
@@ -159,8 +269,13 @@ from three random starts and from all ones.
        alone move the count by half. The planned sizes stay the
        specification's, ``LANES`` is set against them at the first
        synthesis, and the outline goal added at RTL freeze holds the area.
-     - Cell count of every synthesis, recorded in ``runs/runs.md``.
-       Sign-off ``size`` check.
+     - Sign-off ``size`` holds each level to 1.5 times its locked count, and
+       ``goals`` holds each level's die area. The die-area goals were added
+       after the whole runs on runs 31 and 32, so no whole run has judged
+       them yet. No script checks the planned sizes. They stand open in the
+       pending list, and the cell count of every synthesis is recorded in
+       the table of runs.
+     - yes
    * - C1
      - A slice's last result leaves the partition, the drain takes it and
        the spine drops the slice enable. The credit returned for that result
@@ -170,8 +285,12 @@ from three random starts and from all ones.
      - Result credits outstanding (fewer than 4 held) are part of the
        partition's busy flag, so the slice gate stays open until the last
        credit is back.
-     - ``+test=idle`` and ``+test=backpressure``. Assertion in
-       ``wau_partition`` that no ``result_credit`` pulse meets a shut gate.
+     - ``+test=idle``, whose isolated queries each follow an idle period, so
+       four lost credits would stop the run, and ``+test=backpressure``. RTL
+       assertion in ``wau_partition`` that no ``result_credit`` pulse meets a
+       shut gate. The partition unit bench checks that the slice gate shuts
+       only after the last credit is back.
+     - yes (unit bench in CI only)
    * - C2
      - An empty tile is sent as a single ``token_last`` transfer. The port has
        no way to mark it as carrying no token, so its key, value and
@@ -182,8 +301,12 @@ from three random starts and from all ones.
      - ``token_present`` and ``query_present`` are added. A marker is a
        transfer with valid 1, last 1 and present 0, and a transfer with
        present 0 and last 0 is accepted and ignored.
-     - ``+test=empty`` and ``+test=edges`` with marker-only tiles and
-       ignored transfers.
+     - ``+test=empty`` sends ignored token and query markers among real
+       transfers and ends tiles with markers, all carrying random keys,
+       values and coordinates. ``+test=edges`` ends a tile's queries with a
+       marker. A written marker would add a key that the bench's tile does
+       not hold, and the result would differ.
+     - yes
    * - C3
      - The window's position relative to the query's x and y was not
        defined. A query at y = 2 with dilation 4 reads rows 2, 6, 10 and 14
@@ -194,8 +317,11 @@ from three random starts and from all ones.
        direction, clipped at the tile edge and never wrapping. The plan's
        average of 6.8 rows a window holds for this rule, against 6.0 rows for
        a window that starts at the query and 8 for one that wraps.
-     - ``+test=edges``, queries at the tile's edges and corners at every
-       dilation, against the reference model.
+     - ``+test=edges`` queries a full tile at x and y of 0, 4d-1, 4d, 31-3d,
+       32-3d and 31 for every dilation code (0, 16 and 31 for code 3),
+       against the bench's window of offsets -4 to 3 times d. The model's
+       self-test checks the same clipping.
+     - yes (model self-test in CI only)
    * - C4
      - SCALE is written while a slice holds a query whose first keys are
        already scored, so the later keys use the new scale and the result
@@ -204,8 +330,11 @@ from three random starts and from all ones.
      - moderate
      - SCALE is captured when the query is accepted and travels with it to
        the slice.
-     - ``+test=scale`` with SCALE writes during traffic, and
-       ``+test=reset`` and ``+test=registers``.
+     - ``+test=scale`` writes SCALE every 30 to 120 cycles during traffic,
+       and the bench accepts only a result computed with one scale that
+       SCALE held while the query could be accepted. ``+test=reset`` applies
+       configuration resets in mid-traffic.
+     - yes
    * - C5
      - A slice gets a window of 30 keys and then a window of one key. The
        second window starts 31 cycles after the first, which meets the
@@ -214,5 +343,7 @@ from three random starts and from all ones.
        still busy with the first.
      - serious
      - The issuer also holds a slice's last markers 16 cycles apart.
-     - ``+test=normalizer``, whose long, one-key and long windows in a row
-       meet this case.
+     - ``+test=normalizer`` sends 64-key and one-key windows in turn, so a
+       slice gets a long window followed by a one-key window. The slice unit
+       bench sends long, one-key and long windows into one slice.
+     - yes (unit bench in CI only)

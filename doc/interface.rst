@@ -17,7 +17,7 @@ Vectors carry 16 signed INT8 channels, channel c in bits 8c+7 to 8c.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 7 7 12 54
+   :widths: 24 11 11 10 44
 
    * - Port
      - Dir
@@ -146,31 +146,29 @@ Vectors carry 16 signed INT8 channels, channel c in bits 8c+7 to 8c.
      - 1
      - ``clk``
      - the window held no occupied position
-   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[7:0]``
-     - 
-     - 
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``
+     - in, out, in
+     - 1, 1, 8
      - ``cfg_clk``
      - write address, no protection bits
-   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``,
-       ``axi_wstrb[3:0]``
-     - 
-     - 
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata``, ``axi_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
      - ``cfg_clk``
      - write data
-   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
-     - 
-     - 
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp``
+     - out, in, out
+     - 1, 1, 2
      - ``cfg_clk``
      - write response
-   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[7:0]``
-     - 
-     - 
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr``
+     - in, out, in
+     - 1, 1, 8
      - ``cfg_clk``
      - read address
-   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``,
-       ``axi_rresp[1:0]``
-     - 
-     - 
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata``, ``axi_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
      - ``cfg_clk``
      - read data
    * - ``scan_en``
@@ -188,32 +186,6 @@ Vectors carry 16 signed INT8 channels, channel c in bits 8c+7 to 8c.
      - 8
      -
      - chain outputs, tied low in the RTL until the chains are stitched
-
-The outputs take these values while a reset is in force.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Output
-     - Core reset
-     - Configuration reset
-   * - ``token_ready``, ``query_ready``
-     - 0 until the bitmap clear is done
-     - ``token_ready`` unaffected, ``query_ready`` 0 until ENABLE is 1
-   * - ``result_valid``
-     - 0
-     - unaffected
-   * - ``result_data``, ``result_tag``, ``result_empty``
-     - not defined
-     - unaffected
-   * - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
-       ``axi_rvalid``
-     - unaffected
-     - 0
-   * - ``axi_bresp``, ``axi_rresp``, ``axi_rdata``
-     - unaffected
-     - not defined
 
 
 Transfers
@@ -573,6 +545,32 @@ SCALE hold the new value from W on. A ``clk`` edge coincides with W.
 
 Resets during traffic
 ~~~~~~~~~~~~~~~~~~~~~
+
+The outputs take these values while a reset is in force.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Output
+     - Core reset
+     - Configuration reset
+   * - ``token_ready``, ``query_ready``
+     - 0 until the bitmap clear is done
+     - ``token_ready`` unaffected, ``query_ready`` 0 until ENABLE is 1
+   * - ``result_valid``
+     - 0
+     - unaffected
+   * - ``result_data``, ``result_tag``, ``result_empty``
+     - not defined
+     - unaffected
+   * - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
+       ``axi_rvalid``
+     - unaffected
+     - 0
+   * - ``axi_bresp``, ``axi_rresp``, ``axi_rdata``
+     - unaffected
+     - not defined
 
 A core reset drops every token, query and result held in the block and
 every tile's content. Count the ``clk`` rising edges from the first one at

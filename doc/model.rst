@@ -30,9 +30,10 @@ or its bank map differs from the model.
 Test cases
 ----------
 
-``model/vectors.py`` writes four small cases for the testbench. Each file is
-plain text, starts with ``#`` comment lines, and has one transfer or expected
-result on each line. Keys, values, queries and results are 32 hexadecimal
+``model/vectors.py`` writes four small cases into ``tests/cases/``. Each file
+is plain text, starts with ``#`` comment lines, and has one transfer or
+expected result on each line. The testbenches generate their own traffic and
+do not read these files. Keys, values, queries and results are 32 hexadecimal
 digits in port order (channel 0 in the two rightmost digits), and the other
 fields are decimal.
 
@@ -103,6 +104,12 @@ must keep for the measured rate to hold.
      - one bank write a cycle for the next tile, retried when not granted
    * - tile swap
      - as :doc:`spec` states it under Tiles, including the 16-cycle clear of the reused tile
+
+The RTL has since moved from the plan in two ways that the model does not
+follow. It frees a query slot 8 cycles after the last marker instead of 16
+(:doc:`spec`, Slices), which raised the bench's workload rate from 2.995 to
+3.115 keys per cycle. It also holds a slice's last markers 16 cycles apart
+(:doc:`design_review`, row C5).
 
 Words without an occupied window position are read but not queued, except
 the last word of a window, which carries the end of the window. The model

@@ -35,8 +35,8 @@ slice scores one key per cycle, so the peak rate is four keys per cycle. At
 the first synthesis, and ``LANES`` is then set to come nearest the planned
 26,000 cells per partition. Neither width comes near it (35,089 cells at 16
 lanes, 29,365 at 8), so ``LANES`` stays at 16, because 8 lanes would halve
-the peak rate for a partition still 13% over the estimate
-(``runs/size_attempts.rst``).
+the peak rate for a partition still 13% over the estimate. The run record
+"Cell count against the planned size" gives the trials.
 
 The ports, registers and ordering rules are given in :doc:`interface`. This
 document defines the function and the implementation.
@@ -489,6 +489,37 @@ which assumes that the spine register is clocked at the partition's mean
 clock arrival.
 
 
+Clock gating
+------------
+
+Each partition gates its clock at the root with two gates. The bank gate
+clocks the bank input port registers, the four bank macros and the
+``bank_read_data`` output registers. The slice gate clocks the slice input
+port registers, the slice datapath and query queue, the normalizer, the
+output buffer, the partition's drain logic, the credit counter, the
+``result_credit`` port register and the result output registers. Only the
+``rst_n`` port register and the two enable port registers run on the free
+clock. Every gate has its test enable tied to ``scan_en``.
+
+The enable of a gate passes the partition's enable port register and the
+gate's latch, so the first gated edge ends the cycle after the enable is at
+the port. The spine raises each enable at least two cycles before the first
+transfer that needs it, and delays the transfer a cycle when the gate is not
+yet open. It holds the bank enable while a request to that partition's banks
+is pending or a grant to them was made in the last 4 cycles, which covers the
+three gated edges of a read. It holds the slice enable while a query of that
+slice is outstanding or a dispatch to it is pending.
+
+Inside the partition a busy flag is ORed into the slice gate's enable. It is
+set while a query is held, keys are in the pipeline, the normalizer is busy,
+the output buffer is not empty or a result credit is outstanding (fewer than
+4 held). The last term keeps the gate open until the credit of the last
+result has come back, so no credit pulse meets a shut gate.
+
+When the block is idle (clocks running, no tokens or queries, buffers empty),
+every partition tree and the spine's gated groups stop.
+
+
 Resets
 ------
 
@@ -561,37 +592,6 @@ synchronizer one cycle later.
      - 4
 
 
-Clock gating
-------------
-
-Each partition gates its clock at the root with two gates. The bank gate
-clocks the bank input port registers, the four bank macros and the
-``bank_read_data`` output registers. The slice gate clocks the slice input
-port registers, the slice datapath and query queue, the normalizer, the
-output buffer, the partition's drain logic, the credit counter, the
-``result_credit`` port register and the result output registers. Only the
-``rst_n`` port register and the two enable port registers run on the free
-clock. Every gate has its test enable tied to ``scan_en``.
-
-The enable of a gate passes the partition's enable port register and the
-gate's latch, so the first gated edge ends the cycle after the enable is at
-the port. The spine raises each enable at least two cycles before the first
-transfer that needs it, and delays the transfer a cycle when the gate is not
-yet open. It holds the bank enable while a request to that partition's banks
-is pending or a grant to them was made in the last 4 cycles, which covers the
-three gated edges of a read. It holds the slice enable while a query of that
-slice is outstanding or a dispatch to it is pending.
-
-Inside the partition a busy flag is ORed into the slice gate's enable. It is
-set while a query is held, keys are in the pipeline, the normalizer is busy,
-the output buffer is not empty or a result credit is outstanding (fewer than
-4 held). The last term keeps the gate open until the credit of the last
-result has come back, so no credit pulse meets a shut gate.
-
-When the block is idle (clocks running, no tokens or queries, buffers empty),
-every partition tree and the spine's gated groups stop.
-
-
 Scan
 ----
 
@@ -657,7 +657,7 @@ centre.
      - Size
      - Derived from
    * - partition outline
-     - 115 x 173 um
+     - 115 x 173 um planned, 121.3 x 181.5 um as placed
      - cells and five macros at 54% utilization, 1.5:1
    * - partition macros
      - 5 of 16.72 x 84 um
@@ -665,13 +665,14 @@ centre.
    * - spine width
      - 80 um
      - vertical tracks for the crossbar, widened from 60 um after global
-       routing (``runs/top_spine_width.rst``)
+       routing (run record "Spine width")
    * - channel
      - 10 um
      - specification's limit of 12 um
    * - die
      - 326.9 x 377.7 um
-     - two partitions, spine or channel, 2 um margin on each side
+     - two partitions as placed, spine or channel, 2.16 um margin on each
+       side
    * - bitmap macro
      - 8.36 x 28 um
      - spine, south part
@@ -723,13 +724,16 @@ partitions, 2 * (276 + 403 + 512) = 2,382 signals, and by the 276 result
 signals of the south partitions on their way to the drain. In 60 um the
 vertical layers M3, M5 and M7 offer 1,666, 1,250 and 937 tracks, 3,853 in
 all, so the cut is about 70% full before power. That left too little for the
-supply straps and the router's derating: the top's global route did not clear
-its overflow at 60 um and cleared it at 80 um, so the spine is 80 um wide.
+supply straps and the router's derating. The top's global route did not
+clear its overflow at 60 um and cleared it at 80 um, so the spine is 80 um
+wide.
 
-The die is 326.9 um wide (2 * 121.3 + 80 + 4.3) and 377.7 um high
-(2 * 181.5 + 10.2 + 4.3, the channel measuring 10.15 um between the partitions), with the partition outline that the partition's
-floorplan gives (121.3 x 181.5 um). The channel carries only the top's routes
-and power, and leaves about 2 um to the specification's limit.
+The die is built around the partition outline that the partition's
+floorplan gives (121.3 x 181.5 um). It is 326.9 um wide (2 * 121.3 + 80 +
+4.3) and 377.7 um high (2 * 181.5 + 10 + 4.3, plus about 0.4 um that puts
+the mirrored copies on the 192 nm track grid and the core on whole rows).
+The channel between the partitions measures 10.15 um. It carries only the
+top's routes and power, and leaves about 2 um to the specification's limit.
 
 Partitions route on M1 to M6 and carry their supply pins on M6. The top
 routes on M1 to M7, with M7 over the partitions, and carries its supply mesh
@@ -774,9 +778,9 @@ The limits that the sign-off command checks stand in
      - Result
    * - core clock
      - 943 ps at SS, 0.63 V, 100 C, 5% OCV, hold also at FF
-     - partition +3.15 ps setup at SS and +5.76 ps hold at FF (run 31);
-       top 0.0 ps setup at the borrowing entry lockup latches and +3.19 ps
-       hold at FF (run 32); both SIGNOFF PASS
+     - Partition +3.15 ps setup at SS and +5.76 ps hold at FF (run 31).
+       Top 0.0 ps setup at the borrowing entry lockup latches and +3.19 ps
+       hold at FF (run 32). Both levels give SIGNOFF PASS.
    * - clock uncertainty
      - 30 ps setup, 8 ps hold
      - in both SDC files, held by ``signoff --early``
@@ -795,9 +799,9 @@ The limits that the sign-off command checks stand in
    * - partition port budgets
      - per partition, flat timing with extracted parasitics across both
        levels at both corners
-     - 377 ps in and 472 ps out in the partition SDC; flat timing (runs 31
-       and 32) passes: SS setup 0.0 ps at the borrowing entry lockups and
-       hold +17.0 ps, FF setup +91.1 ps and hold +5.0 ps
+     - 377 ps in and 472 ps out in the partition SDC. Flat timing on runs
+       31 and 32 passes with SS setup 0.0 ps at the borrowing entry lockups
+       and hold +17.0 ps, and FF setup +91.1 ps and hold +5.0 ps.
    * - partition utilization
      - 54%
      - 54.0% at the floorplan and 57.4% after routing (run 18), held by
@@ -814,7 +818,8 @@ The limits that the sign-off command checks stand in
    * - sustained rate
      - at least 75% of peak (3.0 keys per cycle at 16 lanes) at 40%
        occupancy, mixed dilation
-     - 3.115 keys per cycle (77.9%) in the bench's ``+test=workload``
+     - 3.115 keys per cycle (77.9%) in the bench's ``+test=workload``, in
+       the whole sign-off of top run 32
    * - idle standard-cell power
      - at most 15% of full load
      - 8.2% on the final netlists of runs 31 and 32 with typical
@@ -825,15 +830,15 @@ The limits that the sign-off command checks stand in
        databases
    * - static IR drop
      - at most 3% per rail (1% partition, 2% top)
-     - partition 0.37% (estimate, run 31); top 1.96% VDD and 1.86% VSS
-       (estimate, run 32)
+     - partition 0.37% (estimate, run 31), top 1.96% on VDD and 1.86% on
+       VSS (estimate, run 32)
    * - memory power assumption
      - 3 mW per 256x128, 1 mW for the 64x64 at full clock
      - Liberty gives about 3 mW and 5.7 mW (estimates)
    * - modes
      - functional and scan shift at 100 MHz, full scan, clock gating
-     - functional and shift SDC; full scan with 2 chains per partition and
-       8 at the top, each shifted through in simulation
+     - Functional and shift SDC. Full scan with 2 chains per partition and
+       8 at the top, each shifted through in simulation.
    * - routing layers
      - partitions M1 to M6, top M7, supply on M8 and M9
      - the partition's signals route up to M6 and the top's up to M7, as
@@ -841,6 +846,7 @@ The limits that the sign-off command checks stand in
        by ``scripts/check_floorplan.tcl``
    * - size
      - about 26,000 cells per partition, 17,000 in the spine
-     - 35,089 and 28,054 at synthesis (LANES 16); at 16 lanes the
-       trials of ``runs/size_attempts.rst`` came no nearer than 34,420 and
-       27,123, and 8 lanes give 29,365 at half the peak rate
+     - 35,089 and 28,054 at synthesis (LANES 16). At 16 lanes the trials
+       of the run record "Cell count against the planned size" came no
+       nearer than 34,420 and 27,123, and 8 lanes give 29,365 at half the
+       peak rate. Both counts stay open as pending rows.

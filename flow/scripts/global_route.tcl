@@ -13,20 +13,32 @@ estimate_parasitics -global_routing
 read_constraints $::env(SDC_FILE)
 report_stage 5_1_grt_before_repair
 
-# Repair slew, setup and hold with global routing parasitics
+# Repair slew, setup and hold with global routing parasitics, then route the changes
 # A level may set a slew margin, because the extracted layout can show more slew than these estimates.
 set design_args {}
 if { [info exists ::env(SLEW_MARGIN)] } {
   lappend design_args -slew_margin $::env(SLEW_MARGIN)
 }
-repair_design {*}$design_args
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-tighten_input_hold
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0
-restore_input_hold
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
+proc repair_and_reroute { design_args } {
+  repair_design {*}$design_args
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+  tighten_input_hold
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0
+  restore_input_hold
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::build_dir/reports/5_1_congestion_repair.rpt
+}
+repair_and_reroute $design_args
+
+# Repair again on the new routes
+# Hold buffers, legalization and the rerouted nets took 20 ps of setup in run 32 after the first repair had met its
+# margin, so the estimate is read again and the repair runs once more before detailed routing.
+estimate_parasitics -global_routing
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_stage 5_1_grt_first_repair
+repair_and_reroute $design_args
 global_connect
 check_placement -verbose
 

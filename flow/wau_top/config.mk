@@ -66,6 +66,12 @@ export SUPPLY_PIN_LAYER = M9
 # Placement
 export PLACE_DENSITY = 0.62
 
+# Layer capacitance
+# The extraction of run 32 gave its wires 9% more capacitance than the platform's values, 38% more on M7 and 13%
+# on M5, where the long spine and crossbar nets run, and global routing read -9.7 ps of setup where the extracted
+# layout had -38.8 ps. The fitted values (scripts/fit_layer_rc.py) make placement and global routing repair see it.
+export LAYER_RC_FILE = $(PROJECT_DIR)/flow/wau_top/layer_rc.tcl
+
 # Clock tree
 # LVT buffers, from the strongest at the root to the leaf clusters, routed on M4 and above.
 export MEMORY_CLOCK_PINS = clk rclk wclk
