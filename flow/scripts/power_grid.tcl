@@ -64,6 +64,16 @@ if { [llength $memories] } {
     add_pdn_connect -grid memories -layers {M5 M6}
   }
   add_pdn_connect -grid memories -layers {M4 M5}
+
+  # Add M7 straps over the memories where a level asks for them
+  # Over the top's bitmap memory the drop map of run 32 rose from about 7 mV at the cells beside it to 13.7 mV at
+  # the memory, whose current reached the M8 straps only through the two M7 straps of the core pitch at its edges.
+  if { [info exists ::env(MEMORY_M7_STRAP_PITCH)] } {
+    add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(MEMORY_M7_STRAP_PITCH) \
+      -offset $::env(MEMORY_M7_STRAP_OFFSET)
+    add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid memories -layers {M7 M8}
+  }
 }
 
 pdngen

@@ -54,6 +54,11 @@ export BITMAP_OFFSET_X = 4
 # 2.7 um. Run 28 put its IR drop of 2.12% at this memory, about 5 mV more than at the cells beside it.
 export MEMORY_STRAP_PITCH = 2.16
 export MEMORY_STRAP_OFFSET = 1.3
+# M7 straps at 2.7 um over the memory, in place of the core's 10.8 um, which crossed it only at its edges. On run
+# 32's placed cells the drop at the memory fell by 28% with these (20.5 to 14.8 mV in a drop analysis of the
+# project's own, fed from the whole M9 mesh), and M5 straps at 1.08 um took nothing off.
+export MEMORY_M7_STRAP_PITCH = 2.7
+export MEMORY_M7_STRAP_OFFSET = 1.35
 
 # Pins and routing
 export PIN_LAYERS = M5 M7
