@@ -86,3 +86,85 @@ slice enable holds the gate open; no output changes, and none of them has a test
 The top's draw is unchanged by the two runs: ``signoff run signoff/wau_top.toml --only
 bench,coverage,gatesim,mutants`` on commit 061536b catches 26 of 30 (86.7%) and 19 of 20 (95%), with the
 same survivors 2, 8, 13, 16 and 99 as above, and 100% of lines and branches.
+
+Timing cases in the idle run
+----------------------------
+
+Survivors 8 and 99 change when a result leaves but never its value. The
+issue model (Reference model, Issue model) fixes both effects: the window
+generator reads one bitmap word a cycle, round robin over the slices with
+words left, and a slice's next window starts no earlier than 16 cycles after
+the previous one. Two cases in ``+test=idle`` now hold the RTL to that timing.
+Each case first parks four empty-window results at the port. A slice with a
+result reservation stays clocked, so the next queries are dispatched one a
+cycle, without the gate wake-up that the model leaves out.
+
+* The rotation case sends four windows of one shape (rows 4 to 11 of one
+  8-column block), each with one key in each of its eight bitmap words and
+  each reading the two banks of a different partition. Every issuer waits on
+  the generator, so the results must leave 1, 2 and 3 cycles after the
+  first, in dispatch order. The model grants the four last keys 33, 34, 35
+  and 36 cycles after the tile swap.
+* The interval case sends each slice a one-key window, the four ending some
+  cycles apart, and behind it a four-key window whose two words are queued
+  early. The second window must start exactly 16 cycles after the first, so
+  each slice's second result must come 19 cycles after its first. The model
+  grants the first windows' keys 8, 17, 24 and 29 cycles after the swap and
+  the second windows' last keys at 27, 36, 43 and 48.
+
+Note that both checks are stricter than the port contract, which leaves the
+order of results across partitions free (Thirsk-WAU interface, Where requests
+meet). A failure means that the RTL has moved from the read order or start
+interval that the model needs for the measured rate. The model's figures were
+taken from its grant cycles for the same tiles and queries, with no bank
+conflict in either case.
+
+Both draws were run on commit 61689bc with the two cases added, after all 12
+bench runs passed on the RTL, with ``signoff run signoff/wau_top.toml --only
+bench,mutants`` and the same for ``signoff/wau_partition.toml``::
+
+    top        pass all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+    top        pass control: 100 % (at least 70), 20 of 20 caught (3 others proved equivalent)
+    partition  pass all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+    partition  pass control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent, 1 set aside)
+
+Each of the two cases was seen to fail on a mutant. The lines below are from
+the mutants' ``+test=idle`` logs.
+
+=====  ===============================================  ==========================================================
+No.    Mutant in this draw                              Caught by
+=====  ===============================================  ==========================================================
+8      window generator ``rotate_mask[2]`` stuck at 1   rotation case (results at 5, 6 and -10 cycles after the
+                                                        first) and interval case (second results 22, 22, 19 and
+                                                        19 cycles after the first ones)
+99     issuer 1 ``issue`` stuck at 0 in the logic of    interval case (second results 22, 19, 16 and 19 cycles
+       ``since_first``                                  after the first ones)
+27     window rows, ``upper_words`` bit 5 stuck at 1    the five-word windows check, as before (one-key latency
+                                                        52 to 53 cycles); neither new case sees it
+=====  ===============================================  ==========================================================
+
+Mutant 27 of the top draw already fell to the five-word windows check and is
+listed only because the new cases miss it. Every window of the rotation case
+already reads its extra word (word 5). In the interval case the extra word
+can delay a one-key window, but the 19 cycles are counted from each slice's
+own first window, so they do not change.
+
+=============================  =====================  ====================
+Draw                           Commit 061536b         With the two cases
+=============================  =====================  ====================
+top, all modules               26 of 30 (86.7%)       27 of 30 (90%)
+top, control logic             19 of 20 (95%)         20 of 20 (100%)
+partition, all modules         29 of 30 (96.7%)       29 of 30 (96.7%)
+partition, control logic       18 of 20 (90%)         18 of 20 (90%)
+=============================  =====================  ====================
+
+Survivors 2, 13 and 16 stay in the top draw, for the reasons given above: the
+normalizer's ``multiplying`` feeds only the busy flag, the toggling tag bit
+is right whenever ``result_valid`` is high, and the bank gate enable changes
+only power. In the partition draw 27 (``u_slice.key_line[2]`` inverted in
+the slice's busy flag), 95 (``credits_outstanding`` stuck at 1 in the slice
+gate's enable) and 105 (the normalizer's ``multiplying`` inverted in the
+logic of ``product_valid``) stay survivors, since they change only the busy
+flag or the slice gate's enable. Partition survivor 27 is a different mutant
+from top survivor 27. Coverage and the gate-level runs were not repeated with
+the two cases.

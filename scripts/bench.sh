@@ -21,6 +21,7 @@ runs=(
   "+test=normalizer"
   "+test=scale"
   "+test=registers"
+  "+test=queue"
 )
 
 # Collect the sources

@@ -14,6 +14,9 @@ module wau_tb;
   // Tags dropped by a core reset are not reused for this many cycles, so a stale result is seen as such
   localparam int TAG_QUARANTINE = 2000;
 
+  // Cycles between the starts of two windows of one slice
+  localparam int WINDOW_INTERVAL = 16;
+
   localparam int TILE_SLOTS = 4;
   localparam int MAX_ERRORS = 10;
 
@@ -211,6 +214,7 @@ module wau_tb;
   realtime last_result_time;
   longint result_start_cycle;
   int last_latency;
+  longint result_cycle [256];
 
   // Result port history
   bit result_held;
@@ -704,6 +708,7 @@ module wau_tb;
       foreach (entry.outcomes[k]) begin
         if (entry.outcomes[k] === outcome) begin
           last_latency = int'(result_start_cycle - entry.accept_cycle);
+          result_cycle[tag] = result_start_cycle;
           pending[tag].delete(n);
           pending_count--;
           tag_use[tag]--;
@@ -1636,6 +1641,140 @@ module wau_tb;
     ready_manual = 1'b0;
   endtask
 
+  // Hold four empty windows' results at the port while the next queries arrive
+  // A slice stays clocked while it holds a result reservation, so the queries that follow are dispatched one a
+  // cycle, without the gate wake-up that the issue model leaves out. The caller raises result_ready once its
+  // queries are taken, long before their first result.
+  task automatic hold_slices_open();
+    ready_manual = 1'b0;
+    for (int n = 0; n < 4; n++)
+      push_query(28, 28, 0, random_vector(VECTOR_RANDOM), 1'b0);
+    wait_cycles(100);
+  endtask
+
+  task automatic wait_queries_taken();
+    int waited;
+    waited = 0;
+    while (query_queue.size() != 0 || query_busy) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 500) begin
+        fail("queries of a timing case not taken");
+        return;
+      end
+    end
+  endtask
+
+  // Four windows of one shape, dispatched one a cycle to four clocked slices
+  // Each window spans eight bitmap words (rows 4 to 11 of one 8-column block) with one key in each, and each
+  // window reads the two banks of a different partition, so no two slices meet at a bank. An issuer holds a
+  // word's last key until the next word is queued, so every issuer waits on the generator, which reads one word
+  // a cycle round robin over the slices with words left. The slices' words are then read in turn, each window's
+  // last word one cycle after the previous window's, and the results leave one cycle apart in dispatch order.
+  // The issue model grants the four last keys 33, 34, 35 and 36 cycles after the tile swap.
+  task automatic rotation_case();
+    int columns [4][2];
+    int tags [4];
+    int group;
+    longint offset;
+
+    // Columns of partitions 0 to 3 in blocks 0 to 3
+    columns = '{'{0, 1}, '{10, 11}, '{22, 23}, '{28, 29}};
+    position_list.delete();
+    for (int w = 0; w < 4; w++)
+      for (int y = 4; y < 12; y++)
+        position_list.push_back(y * SIDE + columns[w][y % 2]);
+    shuffle_positions();
+    group = token_group + 1;
+    push_listed_tile(VECTOR_RANDOM, 1'b0);
+    wait_token_group(group, 3000);
+
+    hold_slices_open();
+    for (int w = 0; w < 4; w++) begin
+      push_query(8 * w + 4, 8, 0, random_vector(VECTOR_RANDOM), 1'b0);
+      tags[w] = int'(query_queue[$].query.tag);
+    end
+    wait_queries_taken();
+    ready_manual = 1'b1;
+    wait_results(2000, "windows of one shape in four slices");
+
+    $display("idle: windows of one shape in four slices, results at %0d, %0d and %0d cycles after the first",
+             result_cycle[tags[1]] - result_cycle[tags[0]], result_cycle[tags[2]] - result_cycle[tags[0]],
+             result_cycle[tags[3]] - result_cycle[tags[0]]);
+    for (int w = 1; w < 4; w++) begin
+      offset = result_cycle[tags[w]] - result_cycle[tags[0]];
+      if (offset != w)
+        fail($sformatf("windows of one shape in four slices: query %0d's result %0d cycles after query 0's, expected %0d",
+                       w, offset, w));
+    end
+
+    push_query_marker(1'b1);
+    wait_quiet(2000, "windows of one shape in four slices");
+  endtask
+
+  // A one-key window, then a four-key window, in each slice
+  // The first four queries fill one slot of every slice. Their windows span 2, 4, 6 and 8 bitmap words with the
+  // key in the last word, so they end some cycles apart. The four equal windows behind them (20, 0) at dilation
+  // 2 hold four keys in column 16, all in bank 2, in two words that are queued well before they are needed. Each
+  // slice's second window must start exactly 16 cycles after its first, and its keys then take one cycle each,
+  // so every second result comes exactly 19 cycles after the first result of the same slice. The windows end in
+  // order of their words, so the sorted first and second results pair up by slice. The issue model grants the
+  // first windows' keys 8, 17, 24 and 29 cycles after the tile swap and the second windows' last keys at 27,
+  // 36, 43 and 48.
+  task automatic interval_case();
+    int first_tags [4];
+    int second_tags [4];
+    longint first_cycles[$];
+    longint second_cycles[$];
+    int group;
+    longint interval;
+    int expected;
+
+    position_list = '{6 * SIDE + 0, 23 * SIDE + 1, 17 * SIDE + 24, 27 * SIDE + 8,
+                      0 * SIDE + 16, 2 * SIDE + 16, 4 * SIDE + 16, 6 * SIDE + 16};
+    shuffle_positions();
+    group = token_group + 1;
+    push_listed_tile(VECTOR_RANDOM, 1'b0);
+    wait_token_group(group, 3000);
+
+    hold_slices_open();
+    push_query(4, 0, 1, random_vector(VECTOR_RANDOM), 1'b0);
+    first_tags[0] = int'(query_queue[$].query.tag);
+    push_query(4, 20, 0, random_vector(VECTOR_RANDOM), 1'b0);
+    first_tags[1] = int'(query_queue[$].query.tag);
+    push_query(28, 14, 0, random_vector(VECTOR_RANDOM), 1'b0);
+    first_tags[2] = int'(query_queue[$].query.tag);
+    push_query(12, 24, 0, random_vector(VECTOR_RANDOM), 1'b0);
+    first_tags[3] = int'(query_queue[$].query.tag);
+    for (int n = 0; n < 4; n++) begin
+      push_query(20, 0, 1, random_vector(VECTOR_RANDOM), 1'b0);
+      second_tags[n] = int'(query_queue[$].query.tag);
+    end
+    wait_queries_taken();
+    ready_manual = 1'b1;
+    wait_results(2000, "window start interval");
+
+    foreach (first_tags[n]) begin
+      first_cycles.push_back(result_cycle[first_tags[n]]);
+      second_cycles.push_back(result_cycle[second_tags[n]]);
+    end
+    first_cycles.sort();
+    second_cycles.sort();
+    $display("idle: window start interval, second results %0d, %0d, %0d and %0d cycles after the first ones",
+             second_cycles[0] - first_cycles[0], second_cycles[1] - first_cycles[1],
+             second_cycles[2] - first_cycles[2], second_cycles[3] - first_cycles[3]);
+    expected = WINDOW_INTERVAL + 3;
+    foreach (first_cycles[n]) begin
+      interval = second_cycles[n] - first_cycles[n];
+      if (interval != expected)
+        fail($sformatf("window start interval: second result of slice %0d in order %0d cycles after the first, expected %0d",
+                       n, interval, expected));
+    end
+
+    push_query_marker(1'b1);
+    wait_quiet(2000, "window start interval");
+  endtask
+
   // R1, R2: isolated queries to idle slices, result_ready late each time, a query after a long idle and a
   // query in the first cycle after a core reset
   // Only end-to-end latency is visible here. The RTL's own assertions check the 8-cycle bank read bound. The
@@ -1753,6 +1892,10 @@ module wau_tb;
     push_centred_query(random_below(3), VECTOR_RANDOM, 1'b0);
     push_centred_query(random_below(3), VECTOR_RANDOM, 1'b1);
     wait_quiet(2000, "query after a long idle");
+
+    // Read order among slices and the window start interval
+    rotation_case();
+    interval_case();
 
     // Core reset at minimum length with every gate shut, and a query in the first allowed cycle
     wait_cycles(500);
@@ -2235,6 +2378,7 @@ module wau_tb;
     for (int t = 0; t < 256; t++) begin
       tag_use[t] = 0;
       tag_free_cycle[t] = 0;
+      result_cycle[t] = -1;
     end
     keys_scored = 0;
     queries_accepted = 0;
