@@ -9,42 +9,50 @@ interfaces were fixed from the plan, and C5 was added with a later change to
 the issuer's query-slot timing.
 
 For every row the table gives the failing case, its severity, the fix or the
-reason for none, the test or run that covers the fault, and whether that test
-runs in ``make signoff``. A row counts as covered only where the named test
-checks the fault itself. Where nothing does, the row says so.
+reason for none, the test or run that covers the fault, and where that test
+runs. A row counts as covered only where the named test checks the fault
+itself. Where nothing does, the row says so.
 
 
 Where the tests run
 -------------------
 
-``make signoff`` runs the whole ``signoff run`` of the partition and of the
-top, in both modes, and then the project's own checks. The unit benches and
-the self-tests of the model and of the scripts run in CI (``.ci/run``) and
-not in ``make signoff``.
+``make signoff`` is the release run. It runs the whole ``signoff run`` of
+the partition and of the top, in both modes, and then the project's own
+checks of the Makefile's ``OWN_CHECKS`` list. CI (``.ci/run``) runs on every
+landing and takes a smaller set. In the findings table "both" means that the
+test runs in ``make signoff`` and in CI.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 50 24
+   :widths: 18 42 20 20
 
    * - Test
      - What it runs
      - In ``make signoff``
+     - In CI
    * - bench runs (``+test=NAME``)
-     - The 12 runs of the top-level testbench, selected with the ``+test``
-       plusarg. Sign-off ``bench`` runs them on the RTL, and ``gatesim`` on
-       the synthesized and the final netlist from three random starts and
-       from all ones. The partition's sign-off runs them with the partition
-       in all four instances.
-     - yes, at both levels
+     - The 12 runs of the top-level testbench that ``design.json`` lists,
+       selected with the ``+test`` plusarg. Sign-off ``bench`` runs them on
+       the RTL, and ``gatesim`` on the synthesized and the final netlist
+       from three random starts and from all ones. The partition's sign-off
+       runs them with the partition in all four instances.
+     - RTL and both netlists, at both levels
+     - RTL, through ``bench`` at the top and inside ``coverage`` at both
+       levels and ``mutants`` at the top
    * - RTL assertions
-     - Immediate assertions in the RTL, compiled into the RTL runs of the
+     - Immediate assertions in the RTL, evaluated in every RTL run of the
        bench. Synthesis removes them, so ``gatesim`` does not evaluate them.
+     - yes
      - yes
    * - sign-off checks
      - The checks that ``signoff help checks`` lists (for example ``size``,
-       ``macros``, ``routing``, ``power``, ``goals`` and ``lock``), in the
-       whole run of each level.
-     - yes
+       ``macros``, ``routing``, ``power`` and ``goals``), in the whole run of
+       each level.
+     - every check, at both levels
+     - ``lock``, ``design`` and ``coverage`` at both levels, ``bench`` and
+       ``mutants`` at the top, and the early run (``lock``, ``sdc``,
+       ``constrained``, ``exceptions``, taps) at both levels
    * - own checks
      - ``scripts/xcheck.sh``, ``scripts/scan_shift.sh`` at both levels,
        ``scripts/flat_timing.sh``, ``scripts/measure_latency.py``,
@@ -52,16 +60,36 @@ not in ``make signoff``.
        floorplan check on both final databases) and
        ``scripts/idle_power.py``.
      - yes
+     - ``scripts/xcheck.sh`` only
+   * - floorplan and flow checks
+     - The flow's own check at global placement, which stops on an
+       unconstrained endpoint and on a macro outside the core or overlapping
+       another, and ``scripts/check_floorplan.tcl`` on the partition's
+       legalized placement (``make check-floorplan-wau_partition``).
+     - the flow's check wherever ``make`` builds a level, and
+       ``scripts/check_floorplan.tcl`` on both final databases through
+       ``scripts/measure_floorplan.sh``
+     - both, on the partition
    * - unit benches
-     - ``tests/unit``: the wrappers, the drain, the configuration
-       registers, the partition, the spine and the attention slice at 16 and
-       8 lanes (``make unit``).
-     - CI only
+     - ``tests/unit`` (``make unit``): the wrappers, the drain, the
+       configuration registers, the partition, the spine and the attention
+       slice at 16 and 8 lanes.
+     - no
+     - yes
+   * - script self-tests
+     - The bad inputs of the latency, SLVT share, flat timing, flat
+       netlist, clock report, view-finishing and layer RC scripts, which
+       must fail. The self-tests of the scan shift, idle power and floorplan
+       measurement scripts are run by hand.
+     - no
+     - the first seven
    * - reference model self-test
      - ``python3 model/wau_model.py selftest``
-     - CI only
+     - no
+     - yes
    * - reference model rate run
      - ``python3 model/wau_model.py rate``, run by hand
+     - no
      - no
 
 
@@ -77,7 +105,7 @@ Findings
      - Severity
      - Fix
      - Covered by
-     - In ``make signoff``
+     - Runs in
    * - R1
      - A core reset arrives while a partition's slice enable is 0. No gated
        edge comes during the reset, so the output buffer pointers and
@@ -99,7 +127,8 @@ Findings
        buffer pointers, credits and port registers. ``scripts/xcheck.sh``
        checks that no control output is unknown after reset, but its all-X
        start cannot show this fault.
-     - yes (unit bench in CI only)
+     - both, with ``gatesim`` in ``make signoff`` only and the unit bench
+       in CI only
    * - R2
      - An idle slice with its gate shut is sent a query. The enable reaches
        the gate through its port register and latch one edge after the
@@ -112,12 +141,12 @@ Findings
        result has left.
      - ``+test=idle`` sends 36 isolated queries, each after 150 idle cycles
        and with its result taken late, and two queries to slices that have
-       been idle for more than 2,500 cycles.
-       A lost query stops the run at its wait limit. RTL assertions in
+       been idle for more than 2,500 cycles. A lost query stops the run at
+       its wait limit. RTL assertions in
        ``wau_gate_control`` (no bank grant or slice transfer unless the
        enable was high for two cycles) and in ``wau_partition`` (no
        transfer at a shut gate).
-     - yes
+     - both
    * - R3
      - Tile 1's first query is offered in the cycle after tile 0's
        ``query_last`` is accepted. It is taken because a tile is current, and
@@ -136,7 +165,7 @@ Findings
        a result scored against the wrong tile. RTL assertion in
        ``wau_tile_control`` that no query is accepted between
        ``query_last`` and the swap.
-     - yes
+     - both
    * - R4
      - An empty tile, sent as a ``token_last`` marker alone, is followed by a
        query. No bank read is issued, so nothing reaches the slice and it
@@ -148,7 +177,7 @@ Findings
        queries, and queries in the empty regions of another tile. Each
        result must be all zeros with the empty flag and its tag, and a
        missing result stops the run.
-     - yes
+     - both
    * - R5
      - With a registered valid/ready handshake on the partition's result
        port, ``result_ready`` toggling 1,1,0,0,1,1,1,0,1,1 loses tags 101 and
@@ -162,7 +191,7 @@ Findings
        expected tag and data, and fails on a result that is lost, repeated
        or changed before it is taken. The partition and drain unit benches
        drive the credit link with single-cycle pulses and long stalls.
-     - yes (unit benches in CI only)
+     - both, with the unit benches in CI only
    * - R6
      - With the kit's 256x128 model a duplicate token with key 0x0F, then
        0xF0, reads back 0xFF, and the third tile reads the OR of two tiles.
@@ -180,7 +209,8 @@ Findings
        ``macros`` compares the pins of LEF, Liberty and model. The wrappers
        and partition unit benches check that a write replaces the word and
        that a bitmap write changes only the masked bits.
-     - yes (unit benches in CI only)
+     - both, with ``gatesim`` and ``macros`` in ``make signoff`` only and
+       the unit benches in CI only
    * - R7
      - A result is 128 data bits plus a tag and an empty flag, and the buffer
        word is 128 bits. Holding 256 tags in flops would cost about 2,300
@@ -188,10 +218,10 @@ Findings
      - serious
      - Each result takes two buffer words, so a buffer holds 128 results.
      - ``+test=backpressure`` holds ``result_ready`` low while 600 queries
-       are offered and fails unless at least 512 results (four buffers of 128) are
-       held before ``query_ready`` stays low. The drain that follows checks
-       every tag, data word and empty flag.
-     - yes
+       are offered and fails unless at least 512 results (four buffers of
+       128) are held before ``query_ready`` stays low. The drain that follows
+       checks every tag, data word and empty flag.
+     - both
    * - R8
      - A slice gets queries of 20, 3 and 20 keys. The short query's sums
        must leave the loop three cycles after they enter, while the
@@ -200,14 +230,20 @@ Findings
      - serious
      - The normalizer takes a query every 16 cycles, and the issuer starts a
        slice's next window no earlier than 16 cycles after its previous one.
-     - ``+test=normalizer`` alternates 64-key windows with one-key, empty and
-       two-key windows, and sends eight one-key and eight empty windows in a
-       row, on random and extreme vectors, each result checked against the
-       bench's own arithmetic. The slice unit bench sends long, one-key and
-       long windows into one slice at 16 and 8 lanes. The sign-off ``goals``
-       check holds the rate of ``+test=workload`` to 75% of peak with the
-       interval in place.
-     - yes (unit bench in CI only)
+     - Partly. ``+test=normalizer`` alternates 64-key windows with one-key,
+       empty and two-key windows, and sends eight one-key and eight empty
+       windows in a row, on random and extreme vectors, each result checked
+       against the bench's own arithmetic. With both spacing rules taken out
+       of the issuer, it and ten other runs stop with results missing. With
+       only the start interval taken out, all 12 runs still pass, so no run
+       checks the start interval itself, and the last-marker spacing of C5
+       alone keeps the normalizer safe in them. The slice unit bench sends
+       long, one-key and long windows into one slice at 16 and 8 lanes,
+       from a driver that keeps both intervals itself. The sign-off
+       ``goals`` check holds the rate of ``+test=workload`` to 75% of peak
+       with the interval in place.
+     - both, with ``goals`` in ``make signoff`` only and the slice unit
+       bench in CI only
    * - R9
      - Each macro is 16.72 x 84 um with its pins on one long edge and blocks
        M1 to M4. Two stacked take 168 of the partition's 173 um, so a fifth
@@ -221,8 +257,10 @@ Findings
        partition. The floorplan check fails on a macro whose pins do not
        face the spine and on a cell inside a macro keep-out. It runs on the
        final databases through ``scripts/measure_floorplan.sh`` and on the
-       globally placed partition in CI.
-     - yes
+       partition's legalized placement in CI. In CI the flow's own check at
+       global placement also stops on a macro outside the core or
+       overlapping another.
+     - both, with ``macros`` and ``routing`` in ``make signoff`` only
    * - R10
      - Adding a macro power figure in the limits to the Liberty's own power
        counts every 256x128 at 6 mW instead of 3 mW.
@@ -235,7 +273,7 @@ Findings
        a sign-off configuration could still add one. The partition's
        sign-off ``power`` check lists the power of each macro in its
        instance report, and nothing compares it with 3 mW.
-     - no
+     - none
    * - R11
      - A register on ``scan_en`` at the partition port is itself a scan flop,
        so the first 0 shifted through it takes the partition out of shift.
@@ -246,21 +284,22 @@ Findings
        through every chain of each level's final netlist and fails on a
        chain of the wrong length, polarity or source. Its self-test, a
        swapped and a broken chain that must both fail, runs by hand.
-     - yes (self-test by hand)
+     - ``make signoff``, with the self-test by hand
    * - R12
      - At dilation 1 the row from x = 1 to 8 puts x = 1 and x = 8 in bank 1,
        and at dilation 2 the row from 2 to 16 puts 2 and 16 in bank 2. No map
        of x alone spreads every row start.
      - moderate
      - The spreading claim is limited to rows aligned to 8 times the
-       dilation, and the map with its y skew rests on the rate that the
-       model measures.
+       dilation, and the choice of a y skew rests on the rate that the model
+       measures.
      - The model's rate run measures query-centred windows at mixed
        dilation for the plain map and four y skews (:doc:`model`, Bank
        map), and is run by hand. The sign-off ``goals`` check holds the
        rate of ``+test=workload`` to 75% of peak. The model's self-test
        fails when the RTL's bank map differs from the model's.
-     - yes (rate run by hand, self-test in CI only)
+     - ``goals`` in ``make signoff``, the rate run by hand and the model
+       self-test in CI only
    * - R13
      - The locked cell counts of 52,000 and 34,000 are twice the planned
        sizes, so the size bar passes a netlist that has run away.
@@ -271,11 +310,11 @@ Findings
        synthesis, and the outline goal added at RTL freeze holds the area.
      - Sign-off ``size`` holds each level to 1.5 times its locked count, and
        ``goals`` holds each level's die area. The die-area goals were added
-       after the whole runs on runs 31 and 32, so no whole run has judged
-       them yet. No script checks the planned sizes. They stand open in the
+       after the whole sign-off runs of runs 31 and 32, so no whole run has
+       judged them yet. No script checks the planned sizes. They stand open in the
        pending list, and the cell count of every synthesis is recorded in
        the table of runs.
-     - yes
+     - ``make signoff``
    * - C1
      - A slice's last result leaves the partition, the drain takes it and
        the spine drops the slice enable. The credit returned for that result
@@ -285,12 +324,12 @@ Findings
      - Result credits outstanding (fewer than 4 held) are part of the
        partition's busy flag, so the slice gate stays open until the last
        credit is back.
-     - ``+test=idle``, whose isolated queries each follow an idle period, so
-       four lost credits would stop the run, and ``+test=backpressure``. RTL
-       assertion in ``wau_partition`` that no ``result_credit`` pulse meets a
-       shut gate. The partition unit bench checks that the slice gate shuts
-       only after the last credit is back.
-     - yes (unit bench in CI only)
+     - Not covered by a test. No run brings a credit back after the spine
+       has dropped the slice enable. With the credit term taken out of the
+       slice gate's enable, all 12 bench runs and the partition unit bench
+       still pass, and the RTL assertion in ``wau_partition`` that no
+       ``result_credit`` pulse meets a shut gate never fires.
+     - none
    * - C2
      - An empty tile is sent as a single ``token_last`` transfer. The port has
        no way to mark it as carrying no token, so its key, value and
@@ -306,7 +345,7 @@ Findings
        values and coordinates. ``+test=edges`` ends a tile's queries with a
        marker. A written marker would add a key that the bench's tile does
        not hold, and the result would differ.
-     - yes
+     - both
    * - C3
      - The window's position relative to the query's x and y was not
        defined. A query at y = 2 with dilation 4 reads rows 2, 6, 10 and 14
@@ -321,7 +360,7 @@ Findings
        32-3d and 31 for every dilation code (0, 16 and 31 for code 3),
        against the bench's window of offsets -4 to 3 times d. The model's
        self-test checks the same clipping.
-     - yes (model self-test in CI only)
+     - both, with the model self-test in CI only
    * - C4
      - SCALE is written while a slice holds a query whose first keys are
        already scored, so the later keys use the new scale and the result
@@ -334,7 +373,7 @@ Findings
        and the bench accepts only a result computed with one scale that
        SCALE held while the query could be accepted. ``+test=reset`` applies
        configuration resets in mid-traffic.
-     - yes
+     - both
    * - C5
      - A slice gets a window of 30 keys and then a window of one key. The
        second window starts 31 cycles after the first, which meets the
@@ -343,7 +382,8 @@ Findings
        still busy with the first.
      - serious
      - The issuer also holds a slice's last markers 16 cycles apart.
-     - ``+test=normalizer`` sends 64-key and one-key windows in turn, so a
-       slice gets a long window followed by a one-key window. The slice unit
-       bench sends long, one-key and long windows into one slice.
-     - yes (unit bench in CI only)
+     - ``+test=normalizer`` sends 64-key and one-key windows in turn. With
+       the issuer's last-marker spacing taken out, it and ten other runs
+       stop with results missing, and only ``+test=idle`` passes. The slice
+       unit bench sends long, one-key and long windows into one slice.
+     - both, with the slice unit bench in CI only

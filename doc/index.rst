@@ -9,11 +9,13 @@ in four attention slices with an online softmax. Four copies of one hardened
 partition hold the banks and slices, and a central spine holds the crossbar,
 the window logic, the bitmap and the control.
 
-Read :doc:`spec` for the function, the arithmetic and the implementation,
-:doc:`interface` for what you see at the ports and registers, and
-:doc:`integration` when you place the block on a chip, and :doc:`implementation`
-for how the layout is built and signed off. :doc:`design_review`
-lists the faults found in the plan and what covers each.
+:doc:`spec` gives the function, the arithmetic and the implementation, and
+:doc:`interface` gives what you see at the ports and registers. Read
+:doc:`integration` when you place the block on a chip, and
+:doc:`implementation` for how the layout is built and signed off.
+:doc:`design_review` lists the faults found in the plan and the test, if
+any, that covers each, and :doc:`model` describes the reference model and the
+rates it measures.
 
 .. toctree::
    :maxdepth: 2

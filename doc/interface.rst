@@ -3,11 +3,9 @@ Thirsk-WAU interface
 
 Thirsk-WAU has three data links on ``clk`` and a 32-bit AXI4-Lite slave on
 ``cfg_clk``. Tokens and queries come in on two independent valid/ready
-links, and every query leaves one result on a third valid/ready link.
-This document gives what you see at the ports of ``wau_top`` and
-``wau_partition``, the registers, and the outcome wherever two requests can
-meet. The arithmetic of a result, the window and the key order are defined
-once, in :doc:`spec`.
+links, and every query leaves one result on a third valid/ready link. The
+arithmetic of a result, the window and the key order are defined once, in
+:doc:`spec`.
 
 
 Top-level ports

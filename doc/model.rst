@@ -108,8 +108,9 @@ must keep for the measured rate to hold.
 The RTL has since moved from the plan in two ways that the model does not
 follow. It frees a query slot 8 cycles after the last marker instead of 16
 (:doc:`spec`, Slices), which raised the bench's workload rate from 2.995 to
-3.115 keys per cycle. It also holds a slice's last markers 16 cycles apart
-(:doc:`design_review`, row C5).
+3.115 keys per cycle (run record "Sustained rate and the query slot hold").
+It also holds a slice's last markers 16 cycles apart (:doc:`design_review`,
+row C5).
 
 Words without an occupied window position are read but not queued, except
 the last word of a window, which carries the end of the window. The model

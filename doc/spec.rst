@@ -34,12 +34,11 @@ slice scores one key per cycle, so the peak rate is four keys per cycle. At
 8 lanes a key takes two cycles and the peak is two. Cells are counted at
 the first synthesis, and ``LANES`` is then set to come nearest the planned
 26,000 cells per partition. Neither width comes near it (35,089 cells at 16
-lanes, 29,365 at 8), so ``LANES`` stays at 16, because 8 lanes would halve
-the peak rate for a partition still 13% over the estimate. The run record
-"Cell count against the planned size" gives the trials.
+lanes in run 18, 29,365 at 8 in run 37), so ``LANES`` stays at 16, because 8
+lanes would halve the peak rate for a partition still 13% over the estimate.
+The run record "Cell count against the planned size" gives the trials.
 
-The ports, registers and ordering rules are given in :doc:`interface`. This
-document defines the function and the implementation.
+The ports, registers and ordering rules are given in :doc:`interface`.
 
 
 Data flow
@@ -390,7 +389,8 @@ retires a query in the cycle its last marker leaves the slice input register
 frees that query slot 8 cycles after it issued the marker, and a new query
 reaches the slice queue 2 cycles later, so the queue never holds three. The
 bench's workload rate rose from 2.995 to 3.115 keys per cycle when the hold
-came down from 16 cycles, set before the slice's retire time was known, to 8.
+came down from 16 cycles, set before the slice's retire time was known, to 8
+(run record "Sustained rate and the query slot hold").
 
 Output buffer and result link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -689,15 +689,21 @@ counted at an assumed average of 0.143 um^2, a mix of scan flops
 Each macro has all its pins on one 84 um edge on M4 and blocks M1 to M4, so
 the macros stand in three columns on the outer edge: the key and value
 macros of bank 0 stacked, then those of bank 1, then the output buffer. Two
-stacked macros take 168 of the 173 um, leaving 2.5 um at each end. Each
-column is followed by a pin channel, where the pins are lifted to M5 and M6
-to run over the inner columns to the spine. The channel is sized to hold
-about five hold buffers for each of the 138 memory inputs at 54%
-utilization, with a 1.08 um halo on either side. With ``BUFx2`` cells
-(0.073 um^2) that is 138 * 5 * 0.073 / (84 * 0.54) + 2 * 1.08 = 3.3 um. The
-columns take 3 * (16.72 + 3.3) = 60 um. That leaves 55 um next to the spine
-for the cells, and 89 um of the third column that the output buffer does not
-use.
+stacked macros take 168 um, and 168.3 um with the six M4 tracks (0.288 um)
+that the router needs between them (run record "Router markers at stacked
+memories"), which leaves about 2.4 um of the planned 173 um at each end.
+Each column is followed by a pin channel, where the pins are lifted to M5
+and M6 to run over the inner columns to the spine. Every memory pin has a
+port register in front of it, so the channel holds a scan flop
+(``SDFHx1``, 0.365 um^2) for each of the 266 signal pins of a macro and
+about five hold buffers (``BUFx2``, 0.073 um^2) for each of its 138 inputs
+at 54% utilization, with a 1.08 um halo on either side. That is
+(266 * 0.365 + 138 * 5 * 0.073) / (84 * 0.54) + 2 * 1.08 = 5.41 um, which
+is 5.454 um on whole sites. A channel sized for the hold buffers alone
+(3.3 um) left two registers without a legal site (run record "Memory pin
+channel width"). The columns take 3 * (16.72 + 5.454) = 66.5 um. That leaves
+48.5 um of the planned 115 um next to the spine for the cells, and 89 um of
+the third column that the output buffer does not use.
 
 Pins
 ~~~~
@@ -709,8 +715,9 @@ That is about 670 on each layer over 173 um, one every 0.26 um, which is
 The top's south edge carries the token port (270 pins), the query port (152),
 both clocks, both resets and the scan ports (17), 443 pins centred on the
 spine. Split over the vertical layers M5 and M7 at 0.25 um apart they take
-56 um of the 60 um spine. The north edge carries the result port (139 pins)
-and AXI4-Lite (98 pins).
+56 um, which fits the 60 um that the spine was planned at and its final
+80 um. The north edge carries the result port (139 pins) and AXI4-Lite
+(98 pins).
 
 Spine and die
 ~~~~~~~~~~~~~
@@ -725,8 +732,8 @@ signals of the south partitions on their way to the drain. In 60 um the
 vertical layers M3, M5 and M7 offer 1,666, 1,250 and 937 tracks, 3,853 in
 all, so the cut is about 70% full before power. That left too little for the
 supply straps and the router's derating. The top's global route did not
-clear its overflow at 60 um and cleared it at 80 um, so the spine is 80 um
-wide.
+clear its overflow at 60 um (run 20) and cleared it at 80 um (run 21), so
+the spine is 80 um wide.
 
 The die is built around the partition outline that the partition's
 floorplan gives (121.3 x 181.5 um). It is 326.9 um wide (2 * 121.3 + 80 +
@@ -846,7 +853,7 @@ The limits that the sign-off command checks stand in
        by ``scripts/check_floorplan.tcl``
    * - size
      - about 26,000 cells per partition, 17,000 in the spine
-     - 35,089 and 28,054 at synthesis (LANES 16). At 16 lanes the trials
-       of the run record "Cell count against the planned size" came no
-       nearer than 34,420 and 27,123, and 8 lanes give 29,365 at half the
-       peak rate. Both counts stay open as pending rows.
+     - 35,089 and 28,054 at synthesis (LANES 16, runs 18 and 32). At 16
+       lanes the trials of the run record "Cell count against the planned
+       size" came no nearer than 34,420 and 27,123, and 8 lanes give 29,365
+       at half the peak rate. Both counts stay open as pending rows.

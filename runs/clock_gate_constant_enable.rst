@@ -22,12 +22,12 @@ held at 1, so the registers behind it were unclocked and their fan-out untimed.
 Synthesis now runs with ``-hieropt`` (``SYNTH_OPT_HIER = 1``), which carries constants across the kept module
 boundaries before clock gates are inferred. The constant enable then disappears and so does its gate.
 
-=====================  ======================  ==================
-Synthesis              Cells at synthesis      Flow check
-=====================  ======================  ==================
-hierarchy kept         41,196                  8 unconstrained
-with ``-hieropt``      35,513                  passed
-=====================  ======================  ==================
+=====  =====================  ======================  ==================
+Run    Synthesis              Cells at synthesis      Flow check
+=====  =====================  ======================  ==================
+9      hierarchy kept         41,196                  8 unconstrained
+10     with ``-hieropt``      35,513                  passed
+=====  =====================  ======================  ==================
 
 The constants that now cross the hierarchy also removed logic elsewhere, which is most of the 5,683 cells. The
-partition then placed with a worst setup slack of +17.3 ps and no SLVT cell (run 10 in runs.md).
+partition then placed with a worst setup slack of +17.3 ps and no SLVT cell (run 10 in the table of runs).

@@ -58,13 +58,13 @@ the via resistance, and the tree is balanced against it.
 
 With 25 ps of margin the hold repair after the tree found 10,880 endpoints and stopped short of its margin
 after 723 buffers (RSZ-0064), leaving -72.5 ps at the fast corner (``u_partition_ne/result_tag[7]`` to
-``u_drain.input_tag[15]``). After global routing (no overflow) setup was -42.5 ps and hold -80.8 ps; the repair
+``u_drain.input_tag[15]``). After global routing (no overflow) setup was -42.5 ps and hold -80.8 ps. The repair
 then fixed 472 slew violations with the 30% margin and ran setup and hold repair on 167 and 1,441 endpoints,
 and OpenROAD crashed (signal 11) in the incremental global route that follows, after 1,001 GRT-0304 warnings
 on the nets of the new buffers. Run 27 has no routed result.
 
 Run 28 starts again from run 27's detailed placement with 10 ps of hold margin and, since the cause was not
-known when it started, run 24's clusters of 20 within 40 um; it keeps the partition clock buffers, the gate
+known when it started, run 24's clusters of 20 within 40 um. It keeps the partition clock buffers, the gate
 balancing and the slew margin. After its tree the hold repair inserted 1,988 buffers for 3,823 endpoints and
 left +8.3 ps of hold and +2.3 ps of setup (flow's own figures, placement parasitics).
 
@@ -88,7 +88,7 @@ wau_top        FF      ``clk``: spine registers 365.2/390.6/438.3 ps, skew 73.1 
                        402.9/405.8/410.9 ps, skew 7.9 ps
 =============  ======  ========================================================================================
 
-The skew figures here are the whole spread of each group; sign-off's port-skew check, which looks only at port
+The skew figures here are the whole spread of each group. Sign-off's port-skew check, which looks only at port
 registers, read 36.1 ps in the partition and 45.0 ps at the top (limit 47.15 ps). A partition pin at 302 to
 330 ps plus the partition's mean register latency of 345.9 ps (its slow view) puts the partitions' registers at
 648 to 676 ps, against the spine's mean of 641.4 ps.

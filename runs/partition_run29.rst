@@ -3,7 +3,7 @@ Partition run 29
 
 Run 29 is the partition rebuilt from the committed flow (``make NUM_CORES=8 wau_partition-gds
 wau_partition-abstract``) after the build folder of runs 18 and 23 was lost. Synthesis (35,094 cells), placement
-and the clock tree came out equal to run 18's in every figure of the stage table; global routing differed by
+and the clock tree came out equal to run 18's in every figure of the stage table. Global routing differed by
 0.1 ps and 1 um2, and detailed routing, from there on, is a new layout (0 markers after 25 minutes on 8
 threads).
 
@@ -25,12 +25,12 @@ after the fifth, in about 20 minutes on 8 threads. The flow then read +2.5 ps of
 Sign-off
 --------
 
-``signoff run signoff/wau_partition.toml`` (whole, both modes; excerpt in ``runs/signoff_wau_partition_run29.txt``)
+``signoff run signoff/wau_partition.toml`` (whole, both modes, excerpt in ``runs/signoff_wau_partition_run29.txt``)
 says SIGNOFF PASS with 28 checks passed: setup +2.49 ps at SS, hold +4.82 ps at SS and +5.24 ps at FF (an estimate
 where a path meets a memory, whose view is typical-only), clock slew 44.9 ps at typical, port skew 35.8 ps at
 SS, IR drop 0.37% (an estimate). Run 23's excerpt is kept in
 ``runs/signoff_wau_partition_run23.txt``. This run was not made with ``--record``, so ``runs/signoff.csv``
-still holds run 23's figures; its ``record`` check compared them and passed.
+still holds run 23's figures, and its ``record`` check compared them and passed.
 
 Clock latency written beside the views
 --------------------------------------

@@ -23,19 +23,19 @@ and +2.2 ps of hold.
 Sign-off
 --------
 
-``signoff run signoff/wau_partition.toml`` (whole, both modes, ``-j 4``; excerpt in
+``signoff run signoff/wau_partition.toml`` (whole, both modes, ``-j 4``, excerpt in
 ``runs/signoff_wau_partition_run31.txt``) says SIGNOFF PASS with 28 checks passed: setup +3.15 ps at SS, hold +5.53 ps
 at SS, +11.72 ps at TT and +5.76 ps at FF (an estimate where a path meets a memory, whose view is typical-only),
 clock slew 44.9 ps at typical, port skew 36.1 ps at SS, IR drop 0.37% (an estimate), 40,322 cells, 29.6 mW. Its
 ``record`` check compared the figures with ``runs/signoff.csv`` and passed. The first attempt of this run
-failed lvs on a stale GDS, streamed from run 29's database, and was stopped; the GDS was streamed again before
+failed lvs on a stale GDS, streamed from run 29's database, and was stopped. The GDS was streamed again before
 the run that counts.
 
 Timing views
 ------------
 
 The views of this run are the first written with the clock-to-output spread (``flow/scripts/abstract.tcl``) and
-finished by ``scripts/finish_views.py`` (:doc:`../doc/implementation`, Partition views): at FF the shortest
+finished by ``scripts/finish_views.py`` (Implementation, section Partition views): at FF the shortest
 clock-to-output path is 7.1 to 12.3 ps below the longest that the model carries (``result_data[97]``: 11.1 ps
 rising, 11.2 ps falling), and every input but the clock has a 320 ps slew limit. The registers' mean clock
 latency written beside the views is 345.9 ps at SS, 257.7 ps at typical and 207.9 ps at FF (sign-off's mean
@@ -51,8 +51,8 @@ Sign-off with the bench of commit 061536b
 -----------------------------------------
 
 The bench gained two runs' worth of checks (clamped scores in ``+test=normalizer`` and the new ``+test=queue``),
-and the partition's bench now takes all 12 runs (``runs/mutants.rst``). ``signoff run
+and the partition's bench now takes all 12 runs (run record "Mutants of the top-level bench"). ``signoff run
 signoff/wau_partition.toml --record -j 4`` on the same layout (excerpt in ``runs/signoff_wau_partition.txt``)
 says SIGNOFF PASS with 27 checks passed and writes its figures to ``runs/signoff.csv``, so its ``record`` check
-is not applicable there. Timing, slew, drop and power are run 31's; mutants are 96.7% over all modules and 90% in
+is not applicable there. Timing, slew, drop and power are run 31's. Mutants are 96.7% over all modules and 90% in
 control logic (run 31: 90% and 85%), with 100% of lines and branches.

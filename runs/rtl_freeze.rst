@@ -15,4 +15,4 @@ From here an RTL change needs a reason from a report, a review or a failing test
 The RTL has not changed since the freeze (``git diff 8e141ea -- rtl`` is empty at commit f46322c). The bench has:
 commit 061536b added clamped-score windows to ``+test=normalizer`` and the new ``+test=queue``, and gave the
 partition's bench all of the top's runs, which brought the partition to 100% of lines and branches
-(``runs/mutants.rst``).
+(run record "Mutants of the top-level bench").

@@ -17,12 +17,12 @@ Synthesis now maps to LVT and RVT only (``SYNTH_DONT_USE_CELLS = *_ASAP7_75t_SL`
 loaded, so timing repair after placement may still swap a cell to SLVT. The next run gave the figures below.
 Its netlist had 40,906 cells against 40,909, so the RTL may have changed a little in between.
 
-=====================  =========  =========  ==========  ============
-Synthesis flavours     WNS (ps)   TNS (ps)   SLVT cells  SLVT share
-=====================  =========  =========  ==========  ============
-LVT, RVT, SLVT         +0.4       0.0        14,845      31.0%
-LVT, RVT               +2.9       0.0        0           0.0%
-=====================  =========  =========  ==========  ============
+=====  =====================  =========  =========  ==========  ============
+Run    Synthesis flavours     WNS (ps)   TNS (ps)   SLVT cells  SLVT share
+=====  =====================  =========  =========  ==========  ============
+5      LVT, RVT, SLVT         +0.4       0.0        14,845      31.0%
+7      LVT, RVT               +2.9       0.0        0           0.0%
+=====  =====================  =========  =========  ==========  ============
 
-The top was changed alike and has 2 SLVT cells of 30,541. Note that these slacks are at placement with ideal
+The top was changed alike and has 2 SLVT cells of 30,541 (run 8). Note that these slacks are at placement with ideal
 clocks, so the clock tree and hold repair may still call for SLVT.

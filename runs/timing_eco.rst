@@ -22,7 +22,7 @@ Cause of each miss
 * Hold: the memory's write-data hold requirement (typical-only view with a 10% derate) against a flop and two
   buffers in the spine-side write-data registers.
 * Clock slew: the leaf buffer ``clkbuf_2_2_0_u_slice/u_normalizer/_2596_`` sits about 65 um from its eight
-  registers, and the wire sets the slew. Upsizing would change little; a faster flavour of the same buffer
+  registers, and the wire sets the slew. Upsizing would change little, and a faster flavour of the same buffer
   sharpens its own edge.
 
 The ECO

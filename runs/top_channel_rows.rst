@@ -2,7 +2,7 @@ Rows in the channels between partitions
 =======================================
 
 The channels between the north and south partitions were first kept free by a hard placement blockage over
-each. Global placement respected it, but detailed placement of the top then failed its own check::
+each. Global placement respected it, but detailed placement of the top (run 4) then failed its own check::
 
     [WARNING DPL-0004] Placed in rows check failed (198).
     [ERROR DPL-0033] detailed placement checks failed.

@@ -5,8 +5,8 @@ Run 28 is the top placed and routed on run 23's partition views (``flow`` at com
 configuration comment of the commit after it). Against run 24 it places each lockup latch at the pin that it
 drives, gives each partition's clock pin a ``BUFx12f`` of its own, delays the clock gates whose registers run
 more than 20 ps ahead of the mean register latency, and repairs slew to 30% under the limit after global
-routing. Run 27, which also tried smaller leaf clusters and a 25 ps hold margin, is described in
-``runs/clock_tree.rst``.
+routing. Run 27, which also tried smaller leaf clusters and a 25 ps hold margin, is described in the
+run record "Clock trees".
 
 Stages
 ------
@@ -28,7 +28,7 @@ eco                144 threshold-voltage swaps; +2.55 ps setup, -20.8 ps hold, 4
 Sign-off
 --------
 
-``signoff run signoff/wau_top.toml --record`` (whole, both modes, all corners; excerpt in
+``signoff run signoff/wau_top.toml --record`` (whole, both modes, all corners, excerpt in
 ``runs/signoff_wau_top_run28.txt``) passed 24 checks, among them lock, design, bench, coverage, mutants, gatesim,
 equiv, rtl, structure, crossings, placement, grid, routing, lvs, drc, corners, parasitics, power (142.1 mW with
 the four partitions, an estimate), constrained, exceptions and sdc. Setup closes at every corner (+2.55 ps at

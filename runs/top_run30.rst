@@ -44,44 +44,44 @@ unfinished, so the removal of one net's wires a time does not converge here.
 
 The read address of the bitmap memory is the one hold miss left. Its paths have little setup room as well
 (about 30 ps at ``raddr_in[4]``, placement estimates), so the repair after global routing, which buffers only at
-the endpoint, could add nothing there; the buffer phase would put its buffer ahead of ``_37097_/C``, on the
+the endpoint, could add nothing there. The buffer phase would put its buffer ahead of ``_37097_/C``, on the
 short path alone.
 
 Sign-off
 --------
 
-``signoff run signoff/wau_top.toml --record`` (whole, both modes, all corners; excerpt in
+``signoff run signoff/wau_top.toml --record`` (whole, both modes, all corners, excerpt in
 ``runs/signoff_wau_top_run30.txt``, run 28's in ``runs/signoff_wau_top_run28.txt``) passed 25 checks, among them
 lock, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, grid, routing,
 lvs, drc, corners, parasitics, power (142.4 mW with the four partitions, an estimate), macros, constrained,
 exceptions and sdc. It read run 28's pending rows, so slack and ir failed on rows that nothing failed under
-any more; those rows are removed and the others rewritten with run 30's figures. With the rows rewritten,
+any more. Those rows are removed and the others rewritten with run 30's figures. With the rows rewritten,
 ``signoff run --only slack,clocks,electrical,ir`` gave OPEN for slack, clocks and electrical and PASS for ir.
 
 * Setup: 0.0 ps at SS, at the entry lockup latches, which now open ahead of the data and borrow up to 104 ps
-  of their 439 ps; the flow's extraction, which leaves the lockups' inputs out, reads +2.4 ps elsewhere. TT
+  of their 439 ps. The flow's extraction, which leaves the lockups' inputs out, reads +2.4 ps elsewhere. TT
   +44.5 ps, FF +127.6 ps, shift +4.42 ns.
-* Hold: +10.0 ps at SS and +5.0 ps at TT; at FF one endpoint misses, the bitmap memory's read address
+* Hold: +10.0 ps at SS and +5.0 ps at TT. At FF one endpoint misses, the bitmap memory's read address
   ``raddr_in[4]`` at -19.3 ps (an estimate, the memory's view being typical-only). Run 28's station input
   misses (-14.1 ps on 17 endpoints) are gone.
-* IR drop: 1.96% on VDD and 1.85% on VSS, at the bitmap memory, within the 2% limit (an estimate; run 28:
-  2.12% and 2.01%).
+* IR drop: 1.96% on VDD and 1.85% on VSS, at the bitmap memory, within the 2% limit (an estimate, against
+  2.12% and 2.01% in run 28).
 * Clock slew at TT: 99.2 ps on 6 of 6,980 pins (run 28: 169.1 ps on 42), the arbiters' ``chip_enable``
-  registers, the core reset synchronizer and one crossbar register; after the leaf split the tree's placement
+  registers, the core reset synchronizer and one crossbar register. After the leaf split the tree's placement
   estimates had put every clock pin under 57 ps.
 * Port skew: 86.8 ps at SS on 2 of 1,034 port registers (``g_issuer[1].u_issuer.slot_column[1][39]``), 62.0
   ps at TT, 47.9 ps at FF, against 47.15 ps.
-* Signal slew: 10 pins over 320 ps at SS (worst ``_34960_/Y``, 420 ps); TT and FF pass (run 28: 56, 38 and
-  88 pins).
+* Signal slew: 10 pins over 320 ps at SS (worst ``_34960_/Y``, 420 ps), and TT and FF pass (run 28: 56, 38
+  and 88 pins).
 
 Own checks
 ----------
 
 ``scripts/flat_timing.sh`` on runs 29 and 30 (``runs/flat_timing_run30.txt``) passes at SS (setup 0.0 ps at the
-borrowing lockups, hold +10.0 ps, partition boundaries +58.3 ps setup and +25.8 ps hold) and fails at FF: hold
--19.3 ps on the same read-address path and -0.4 ps on ``u_partition_nw/result_data[97]`` into the drain; FF
-setup +127.6 ps. Run 28's flat misses (SS setup -76.3 ps on the entry lockups' scan paths, station hold -56.0 ps
+borrowing lockups, hold +10.0 ps, partition boundaries +58.3 ps setup and +25.8 ps hold) and fails at FF with hold
+-19.3 ps on the same read-address path and -0.4 ps on ``u_partition_nw/result_data[97]`` into the drain. FF
+setup is +127.6 ps. Run 28's flat misses (SS setup -76.3 ps on the entry lockups' scan paths, station hold -56.0 ps
 and -41.1 ps) are gone. ``scripts/scan_shift.sh`` passes on all 8 top chains of the final database (186 s).
 ``scripts/slvt_share.py`` gives 0.93% SLVT at the top (356 of 38,354 cells).
 ``scripts/idle_power.py`` on runs 29 and 30 gives 8.3% (9.124 mW idle against 110.291 mW busy of standard-cell
-power, typical corner, 100% of pins annotated; run 24: 7.5%).
+power, typical corner, 100% of pins annotated, against 7.5% in run 24).

@@ -4,7 +4,7 @@ Top run 32
 Run 32 is the top placed and routed from the floorplan on partition run 31's views, on 10 threads
 (``make NUM_CORES=10 wau_top-gds``). Its flow is run 30's, with two changes:
 
-* the partition's views are finished by ``scripts/finish_views.py`` (:doc:`../doc/implementation`, Partition
+* the partition's views are finished by ``scripts/finish_views.py`` (Implementation, section Partition
   views): the fast view's clock-to-output arcs are lowered to the shortest paths, 7 to 12 ps below the longest
   that OpenSTA's model carries, and every input but the clock has the kit's 320 ps slew limit. Run 30's layout,
   read with those limits, had 268 nets whose partition pin saw more than 320 ps at SS (up to 810 ps at
@@ -33,19 +33,19 @@ eco                98 threshold-voltage swaps (setup +2.22 ps, hold +6.01 ps, 3 
 =================  ===============================================================================
 
 The read address of the bitmap memory, run 30's one hold miss (-19.3 ps at FF), reads +6 ps or more after the
-swaps on this layout; its paths came out differently from the tree on. One slew buffer drives the 58 loads of
+swaps on this layout, since its paths came out differently from the tree on. One slew buffer drives the 58 loads of
 ``net10721`` from half way along the net.
 
 Sign-off
 --------
 
-``signoff run signoff/wau_top.toml --record`` (whole, both modes, all corners, ``-j 12``; excerpt in
+``signoff run signoff/wau_top.toml --record`` (whole, both modes, all corners, ``-j 12``, excerpt in
 ``runs/signoff_wau_top_run32.txt``, run 30's in ``runs/signoff_wau_top_run30.txt``) says SIGNOFF PASS with 29 checks
 passed. A first whole run on the same layout passed every item of every check it finished and failed slack,
-electrical and clocks only on run 30's pending rows, under which nothing failed any more; it was stopped before
+electrical and clocks only on run 30's pending rows, under which nothing failed any more. It was stopped before
 its drc step, the rows were removed, and the run above is the one that counts.
 
-* Setup: 0.0 ps at SS and TT, at the entry lockup latches, which open ahead of the data and borrow; the flow's
+* Setup: 0.0 ps at SS and TT, at the entry lockup latches, which open ahead of the data and borrow. The flow's
   extraction, which leaves their inputs out, reads +0.9 ps elsewhere. FF +91.1 ps, shift +4.36 ns.
 * Hold: +17.0 ps at SS, +8.3 ps at TT, +3.2 ps at FF (an estimate where a path meets a memory, whose view is
   typical-only), the same in shift mode.
@@ -57,7 +57,7 @@ Own checks
 
 * ``scripts/flat_timing.sh`` on runs 31 and 32 (``runs/flat_timing_run32.txt``, read from the first sign-off
   run's netlist and parasitics of the same layout) passes at both corners: SS setup 0.0 ps at the borrowing
-  lockups and hold +17.0 ps; FF setup +91.1 ps and hold +5.0 ps, with +5.7 ps on the paths that cross the
+  lockups and hold +17.0 ps, FF setup +91.1 ps and hold +5.0 ps, with +5.7 ps on the paths that cross the
   partition boundary (run 30: -0.4 ps).
 * ``scripts/scan_shift.sh wau_top`` passes on all 8 chains of the final databases (253 s).
 * ``scripts/slvt_share.py``: 0.82% SLVT at the top (316 of 38,735 cells), 0.57% in the partition.
@@ -66,20 +66,22 @@ Own checks
 
 Stage table (``scripts/stage_table.py wau_top``):
 
-| Stage | WNS (ps) | TNS (ps) | Hold WNS (ps) | Overflow | Router violations | Cell area (um2) |
-|---|---|---|---|---|---|---|
-| global placement | -41.3 | -41.3 | -59.4 | - | - | 93314 (77%) |
-| detailed placement | 2.8 | 0.0 | -59.5 | - | - | 93314 (77%) |
-| clock tree | 6.0 | 0.0 | 8.0 | - | - | 94046 (78%) |
-| global route | -9.7 | -18.8 | 5.1 | 0 | - | 94079 (78%) |
-| detailed route | -38.8 | -650.6 | 1.9 | - | 0 | 94079 (78%) |
-| timing ECO | 0.9 | 0.0 | 5.0 | - | - | 94079 (78%) |
+==================  ========  ========  =============  ========  =================  ===============
+Stage               WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  Router violations  Cell area (um2)
+==================  ========  ========  =============  ========  =================  ===============
+global placement    -41.3     -41.3     -59.4          \-        \-                 93314 (77%)
+detailed placement  2.8       0.0       -59.5          \-        \-                 93314 (77%)
+clock tree          6.0       0.0       8.0            \-        \-                 94046 (78%)
+global route        -9.7      -18.8     5.1            0         \-                 94079 (78%)
+detailed route      -38.8     -650.6    1.9            \-        0                  94079 (78%)
+timing ECO          0.9       0.0       5.0            \-        \-                 94079 (78%)
+==================  ========  ========  =============  ========  =================  ===============
 
 Sign-off with the bench of commit 061536b
 -----------------------------------------
 
-After the bench gained its clamped-score windows and the queue run (``runs/mutants.rst``), ``signoff run
-signoff/wau_top.toml -j 10`` ran whole again on the same layout (excerpt in ``runs/signoff_wau_top.txt``) and says
+After the bench gained its clamped-score windows and the queue run (run record "Mutants of the top-level
+bench"), ``signoff run signoff/wau_top.toml -j 10`` ran whole again on the same layout (excerpt in ``runs/signoff_wau_top.txt``) and says
 SIGNOFF PASS with 30 checks passed, ``record`` among them (24 figures compared with ``runs/signoff.csv``, which the
-partition's run of the same bench had just rewritten). Timing, slew, drop and power are those above; mutants are
+partition's run of the same bench had just rewritten). Timing, slew, drop and power are those above. Mutants are
 86.7% and 95%, with 100% of lines and branches.

@@ -1,7 +1,7 @@
 Unconstrained endpoints at the top
 ==================================
 
-The first top run through global placement stopped at the flow's own check::
+The first top run through global placement (run 2) stopped at the flow's own check::
 
     Warning: There are 10 unconstrained endpoints.
       scan_out[0]
