@@ -230,14 +230,18 @@ Findings
      - serious
      - The normalizer takes a query every 16 cycles, and the issuer starts a
        slice's next window no earlier than 16 cycles after its previous one.
-     - Partly. ``+test=normalizer`` alternates 64-key windows with one-key,
+     - Yes. ``+test=normalizer`` alternates 64-key windows with one-key,
        empty and two-key windows, and sends eight one-key and eight empty
        windows in a row, on random and extreme vectors, each result checked
        against the bench's own arithmetic. With both spacing rules taken out
        of the issuer, it and ten other runs stop with results missing. With
-       only the start interval taken out, all 12 runs still pass, so no run
-       checks the start interval itself, and the last-marker spacing of C5
-       alone keeps the normalizer safe in them. The slice unit bench sends
+       only the start interval taken out, all 12 runs passed until the
+       interval case was added to ``+test=idle``. That case sends each slice
+       a one-key window and then a four-key window, and fails unless every
+       second result comes exactly 19 cycles after the first (16 cycles of
+       start interval and three keys), which the issue model also gives. It
+       read 17 cycles with the start interval taken out, and it catches
+       mutant 99 (the interval counter held). The slice unit bench sends
        long, one-key and long windows into one slice at 16 and 8 lanes,
        from a driver that keeps both intervals itself. The sign-off
        ``goals`` check holds the rate of ``+test=workload`` to 75% of peak
