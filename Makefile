@@ -218,7 +218,9 @@ check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 
 # Sign-off of both levels and the project's own checks
 # Every step runs even after a failure, so that one run lists every miss. Only SIGNOFF PASS counts as a pass,
-# so a level that its pending list leaves open fails here too.
+# so a level that its pending list leaves open fails here too. Both levels' sign-off runs go side by side, and
+# then the own checks, which read their reports, OWN_JOBS at a time. The sign-off runs record their figures in
+# runs/signoff.csv, which is committed with the run's record.
 OWN_CHECKS := \
   "xcheck bash scripts/xcheck.sh" \
   "scan_shift-wau_partition bash scripts/scan_shift.sh wau_partition build/wau_partition/final.odb" \
@@ -228,29 +230,41 @@ OWN_CHECKS := \
   "slvt_share python3 scripts/slvt_share.py" \
   "floorplan bash scripts/measure_floorplan.sh" \
   "idle_power python3 scripts/idle_power.py"
+SIGNOFF_CORES ?= 7
+OWN_JOBS ?= 4
 
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(PARTITION_VIEWS)
 	@mkdir -p $(BUILD)/measure/signoff
+	@rm -f $(BUILD)/measure/signoff/*.status
+	@for level in $(LEVELS); do \
+	  log=$(BUILD)/measure/signoff/$$level.log; \
+	  echo "signoff: signoff run signoff/$$level.toml --record -j $(SIGNOFF_CORES), log $$log"; \
+	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_CORES) > $$log 2>&1 & \
+	done; \
+	wait
+	@for check in $(OWN_CHECKS); do \
+	  set -- $$check; \
+	  name=$$1; \
+	  shift; \
+	  while [ $$(jobs -rp | wc -l) -ge $(OWN_JOBS) ]; do wait -n; done; \
+	  echo "signoff: $$*, log $(BUILD)/measure/signoff/$$name.log"; \
+	  { "$$@" > $(BUILD)/measure/signoff/$$name.log 2>&1; echo $$? > $(BUILD)/measure/signoff/$$name.status; } & \
+	done; \
+	wait
 	@failed=0; summary=(); \
 	for level in $(LEVELS); do \
-	  log=$(BUILD)/measure/signoff/$$level.log; \
-	  echo "signoff: signoff run signoff/$$level.toml, log $$log"; \
-	  signoff run signoff/$$level.toml > $$log 2>&1; \
-	  last=$$(tail -n 1 $$log); \
+	  last=$$(tail -n 1 $(BUILD)/measure/signoff/$$level.log); \
 	  if [[ "$$last" == "SIGNOFF PASS"* ]]; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
 	  summary+=("$$(printf '%-4s  %-24s %s' $$result $$level "$$last")"); \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  set -- $$check; \
 	  name=$$1; \
-	  shift; \
 	  log=$(BUILD)/measure/signoff/$$name.log; \
-	  echo "signoff: $$*, log $$log"; \
-	  "$$@" > $$log 2>&1; \
-	  status=$$?; \
+	  status=$$(cat $(BUILD)/measure/signoff/$$name.status 2>/dev/null || echo missing); \
 	  last=$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1); \
-	  if [ $$status = 0 ]; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  if [ "$$status" = 0 ]; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
 	  if [ $$result = FAIL ] && grep -q "^$${name%%-*} " signoff/pending; then last="$$last (pending)"; fi; \
 	  summary+=("$$(printf '%-4s  %-24s %s' $$result $$name "$$last")"); \
 	done; \

@@ -21,8 +21,8 @@ one timing view for each corner, which the top reads as a hard macro.
      - memory columns with their pin channels in the partition; partitions around the spine and the
        bitmap memory in the spine at the top
    * - power grid
-     - M1 and M2 rails, M5 and M6 straps; at the top also M7, M8 and M9, and M5 straps at 2.16 um over the
-       bitmap memory in place of the core's 5.4 um
+     - M1 and M2 rails, M5 and M6 straps; at the top also M7, M8 and M9, and over the bitmap memory M5 straps
+       at 2.16 um in place of the core's 5.4 um and M7 straps at 2.7 um in place of 10.8 um
    * - pin placement
      - ports in groups along the spine edge of the partition and the north and south edges of the spine
    * - global placement
@@ -54,7 +54,7 @@ run of that layout; with ideal vias it had read +68.5 ps of setup.
 
 The timing ECO (``flow/scripts/eco_plan.tcl`` and ``eco_apply.tcl``) mends the last misses without moving a cell
 or a wire: the kit's L, R and SL flavours of a cell share their footprint and pins. A faster flavour goes to the
-slowest cell of each path under 2 ps of setup and to the driver of any register clock pin over 59.5 ps at the
+slowest cell of each path under 3 ps of setup and to the driver of any register clock pin over 59.5 ps at the
 typical corner; slower flavours go to the cells of each path under 6 ps of hold, the margin that flat timing
 across both levels takes from a block's internal hold. A swap that would break the other check is undone. The
 plan is written to ``build/LEVEL/eco_changes.tcl`` by a session that has extracted the layout, and applied by a
@@ -80,7 +80,72 @@ without an access point. What neither step mends stays in the stage's report.
 
 ``make LEVEL-STAGE`` runs a level up to a stage, and each stage starts from the saved database of the one
 before. A stage runs again only when the content of its inputs changes. ``make`` builds both levels to GDS, and
-``make signoff`` runs the sign-off command on both levels and then the project's own checks.
+``make signoff`` runs the sign-off command on both levels side by side (``SIGNOFF_CORES`` each, 7 unless set),
+with ``--record`` so that their figures go to ``runs/signoff.csv``, and then the project's own checks, four at a
+time (``OWN_JOBS``). Its last lines sum up every step, and it fails if any step fails.
+
+Repair aims
+-----------
+
+Every repair aims a few ps above zero, so that closure does not rest on how one detailed routing of a
+placement happens to fall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Step
+     - Setup aim
+     - Hold aim
+     - Reason
+   * - after the tree
+     - 10 ps
+     - 10 ps
+     - routing costs setup, and a hold margin of 25 ps at the top (run 27) gave 10,880 endpoints to repair
+   * - global route, twice
+     - 10 ps
+     - 10 ps, 30 ps on the top's input ports
+     - the second pass repairs what the hold buffers, legalization and rerouting of the first took back
+   * - timing ECO
+     - 3 ps
+     - 6 ps
+     - setup against the few ps between one detailed routing and another, hold against flat timing, which reads a
+       block's internal hold 4 to 6 ps worse than the block alone
+
+The ECO's clock slew aim is 59.5 ps at the typical corner, 0.5 ps under the specification's limit. The ECO reads
+the same extraction as sign-off, so its aims are the margins that sign-off sees.
+
+In top run 32 the first repair at global route reached +10.5 ps of setup, and the hold buffers, legalization
+and incremental routing that followed left -9.7 ps. The global route stage therefore estimates the parasitics
+again after its first repair, writes that report (``5_1_grt_first_repair``) and repairs once more.
+
+Global-route correlation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup at the top fell 29 ps between global route (-9.7 ps) and the extracted detailed route (-38.8 ps) in run
+32. Its worst path, from ``queue_read[1]`` of an issuer to the clock gates' enables, ends on a net of 81 loads
+(``BUFx10``) whose far pin saw 60.6 ps of wire delay at global route and 76.1 ps extracted, with slew of 193 and
+234 ps. ``scripts/fit_layer_rc.py`` compares each routed net's capacitance in the extracted SPEF with its wire
+length on each layer in the DEF and fits one capacitance per routing layer by least squares. On run 32's final
+layout (17,299 nets) the extracted capacitance was 9% above the platform's estimate:
+
+=====  ==================  ==================
+Layer  Fitted (fF/um)      Platform (fF/um)
+=====  ==================  ==================
+M2     0.2143              0.1845
+M3     0.1614              0.1540
+M4     0.1895              0.1894
+M5     0.1932              0.1716
+M6     0.1850              0.1761
+M7     0.2026              0.1470
+=====  ==================  ==================
+
+Resistance and via resistance agreed with the platform on the upper layers, so only capacitance is fitted. The
+top reads the fit (``flow/wau_top/layer_rc.tcl``, written by the script) after the platform's values, for
+every estimate from placement on. The same fit on partition run 31 gave 0.961 of the platform's capacitance,
+so the partition keeps the platform's values, which are the safe side there. The total capacitance and
+resistance of the worst net agreed within a few percent between global route and extraction, so part of the
+29 ps comes from the routed topology of that net, which no layer value corrects.
 
 Partition views
 ---------------
@@ -165,6 +230,15 @@ M7 straps, which join the partitions' M6 pins through a macro grid, and a mesh o
 at a 20 um pitch. The via arrays between M6 and M7 and between M8 and M9 are spaced by ``-cut_pitch`` to keep
 the kit's via spacing rules.
 
+The straps over the top's bitmap memory follow the drop map of run 32's sign-off. Its worst drop, 13.75 mV
+(1.96% of the specification's 2%), lay over the memory (``u_bitmap_ram``), against about 7 mV at the cells
+beside it, 4 to 5 mV over most of the spine and 11.6 mV at the partitions' supply pins. The memory's current
+reached the M8 mesh only through the two M7 straps of the core's 10.8 um pitch at its edges. OpenROAD's drop
+analysis (``analyze_power_grid``) on run 32's placement, fed over the whole M9 mesh rather than at the bumps, read 20.5 mV at the memory with the
+core's straps, 16.7 mV with M7 straps at 5.4 um over it and 14.8 mV at 2.7 um, and M5 straps at 1.08 um in
+place of 2.16 um took nothing off. The top therefore has M7 straps at 2.7 um over its memories and nowhere
+else; the rest of the spine stays on the core's pitch, which the map does not ask to change.
+
 The top's drop analysis is fed at supply bumps, not over all straps. Each rail has bumps on a 40 um pitch, and
 the two rails' bumps are offset by half a pitch in both directions. A bump is a 16 um pad over one M9 strap of
 its rail, fed at five points along the strap. ``scripts/power_sources.tcl`` writes these points from the
@@ -206,5 +280,5 @@ measure.
    * - ``scripts/xcheck.sh``
      - four-state simulation after reset, with no control output unknown
 
-Each script has a ``--selftest`` mode that runs it on bad inputs kept in ``tests/cases`` and passes only if
-they fail.
+Each script but ``xcheck.sh`` has a ``--selftest`` mode that runs it on bad inputs kept in ``tests/cases`` and
+passes only if they fail. ``xcheck.sh`` was seen to fail on a reset bug in the RTL (``runs/reset_xcheck.rst``).
