@@ -22,7 +22,7 @@ one line per mode and corner and exits non-zero on any failure.
   --corner SS|FF             corner to time (repeatable; both by default)
   --top NAME, --partition NAME   module names (wau_top, wau_partition)
   --instances N              partition instances in the top (4)
-  --out DIR                  output folder (build/handoff/flat)
+  --out DIR                  output folder (build/handoff/flat; build/flat/netlist_selftest with --selftest)
   --selftest                 run the cases in tests/cases/flat_netlist, which must end as listed
 EOF
 }
@@ -40,7 +40,7 @@ corners=()
 top=wau_top
 partition=wau_partition
 instances=4
-out=build/handoff/flat
+out=""
 selftest=0
 
 # Read the options
@@ -70,13 +70,14 @@ done
 [ -n "$partition_netlist" ] || partition_netlist=$partition_run/layout/final.v
 [ -n "$top_spef" ] || top_spef=$top_run/parasitics/SS.spef
 [ -n "$partition_spef" ] || partition_spef=$partition_run/parasitics/SS.spef
+[ -n "$out" ] || out=$([ $selftest -eq 1 ] && echo build/flat/netlist_selftest || echo build/handoff/flat)
 
 # Run the constructed cases
 # Each case runs this script again on a small netlist of kit cells and must end as listed, with the line that
-# shows why in its log.
+# shows why in its log. A case times functional mode unless it names a mode.
 if [ $selftest -eq 1 ]; then
   cases=tests/cases/flat_netlist
-  common=(--top case_top --partition case_block --instances 2 --mode func --corner SS --constraints $cases
+  common=(--top case_top --partition case_block --instances 2 --corner SS --constraints $cases
     --top-netlist $cases/case_top.v --top-spef $cases/case_top.spef)
   checks=(
     "missing_partition|fail|case_block is instantiated by case_top and defined nowhere|--partition-netlist $cases/block_missing.v --partition-spef $cases/case_block.spef"
@@ -85,13 +86,24 @@ if [ $selftest -eq 1 ]; then
     "instance_count|fail|case_top holds 1 instances of case_block, 2 expected|--top-netlist $cases/top_one_instance.v --partition-netlist $cases/case_block.v --partition-spef $cases/case_block.spef"
     "missing_spef|fail|missing input $cases/absent.spef|--partition-netlist $cases/case_block.v --partition-spef $cases/absent.spef"
     "unannotated|fail|failure 2 unannotated|--partition-netlist $cases/case_block.v --partition-spef $cases/block_partial.spef"
+    "spef_by_corner|fail|parasitics differ by corner|--partition-netlist $cases/case_block.v --partition-spef $cases/corners/SS.spef"
+    "no_derates|fail|no partition derates in func mode|--partition-netlist $cases/case_block.v --partition-spef $cases/case_block.spef --constraints $cases/no_derates"
+    "setup_miss|fail|failure setup slack -|--partition-netlist $cases/case_block.v --partition-spef $cases/case_block.spef --constraints $cases/setup_miss"
+    "hold_miss|fail|failure hold slack -|--partition-netlist $cases/case_block.v --partition-spef $cases/case_block.spef --constraints $cases/hold_miss"
+    "unconstrained|fail|failure 1 unconstrained endpoints|--partition-netlist $cases/case_block.v --partition-spef $cases/case_block.spef --constraints $cases/unconstrained"
+    "shift_unconstrained|pass|1 unconstrained endpoints (reported only)|--partition-netlist $cases/case_block.v --partition-spef $cases/case_block.spef --constraints $cases/shift --mode shift"
     "complete|pass|flat netlist func SS: PASS|--partition-netlist $cases/case_block.v --partition-spef $cases/case_block.spef"
   )
   failed=0
+  rm -rf "$out/selftest"
   mkdir -p "$out/selftest"
   for check in "${checks[@]}"; do
     IFS='|' read -r name expected evidence options <<< "$check"
     log=$out/selftest/$name.log
+    case "$options" in
+      *--mode*) ;;
+      *) options="$options --mode func" ;;
+    esac
     # shellcheck disable=SC2086
     bash "$0" "${common[@]}" $options --out "$out/selftest/$name" > "$log" 2>&1
     status=$?
@@ -350,7 +362,7 @@ for mode in "${modes[@]}"; do
       status=1
     fi
     reasons=$(sed -n 's/^failure //p' "$summary" | paste -sd ';' -)
-    lines+=("flat netlist $mode $corner: $result, setup WNS $setup ps (TNS $(field setup_tns_ps)), hold WNS $hold ps (TNS $(field hold_tns_ps)), parasitics $(field annotation), $(field unconstrained_endpoints) unconstrained endpoints, ${seconds} s${reasons:+: $reasons}")
+    lines+=("flat netlist $mode $corner: $result, setup WNS $setup ps (TNS $(field setup_tns_ps)), hold WNS $hold ps (TNS $(field hold_tns_ps)), parasitics $(field annotation), $(field unconstrained_endpoints) unconstrained endpoints$([ "$mode" = shift ] && echo " (reported only)"), ${seconds} s${reasons:+: $reasons}")
   done
 done
 

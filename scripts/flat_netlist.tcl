@@ -174,13 +174,16 @@ set annotation "$unannotated unannotated, $partial partially annotated, $unloade
 progress "parasitics: $annotation"
 
 # Count unconstrained endpoints
-# check_setup prints nothing for a clean design, and one warning line with the count otherwise.
+# check_setup prints nothing for a clean design, and one warning line with the count otherwise. Only functional
+# mode is held to none. In shift mode scan_en at 1 disables the clock arcs of the clock gates, so the registers
+# behind them launch nothing and most scan inputs are left untimed, in the partition alone as well; the count is
+# only reported there.
 set text [capture unconstrained.rpt { check_setup -verbose -unconstrained_endpoints }]
 set unconstrained 0
 if { [string trim $text] ne "" } {
   set unconstrained [parse $text {(\d+) unconstrained endpoints?} "unconstrained endpoint count"]
 }
-if { $unconstrained } {
+if { $unconstrained && $mode eq "func" } {
   lappend failures "$unconstrained unconstrained endpoints"
 }
 progress "$unconstrained unconstrained endpoints"

@@ -1,0 +1,9 @@
+# Flat netlist case, partition constraints
+
+create_clock -name clk -period 500 [get_ports clk]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */DFFHQNx1_ASAP7_75t_R]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */DFFHQNx1_ASAP7_75t_R]
+set_input_delay -clock clk 100 [get_ports data_in]
+set_output_delay -clock clk 100 [get_ports data_out]
