@@ -13,7 +13,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 LEVELS := wau_partition wau_top
 RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_SCRIPTS := flow/scripts/load.tcl flow/scripts/scan.tcl
-ECO_SCRIPTS := flow/scripts/eco_common.tcl flow/scripts/eco_plan.tcl flow/scripts/eco_apply.tcl
+ECO_SCRIPTS := flow/scripts/eco_common.tcl flow/scripts/eco_plan.tcl flow/scripts/eco_apply.tcl \
+  flow/scripts/eco_route.tcl
 
 .PHONY: all ci-flow check-floorplan clean FORCE
 all: wau_top-gds
@@ -82,12 +83,24 @@ define eco_rules
 $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_2_route.odb $(ECO_SCRIPTS) $(STAGE_SCRIPTS) $(LEVEL_INPUTS.$(1)) FORCE
 	$$(call stamp,$$@,$(BUILD)/$(1)/5_2_route.odb $(ECO_SCRIPTS) $(STAGE_SCRIPTS) $(LEVEL_INPUTS.$(1)))
 
+# A buffer round is routed in sessions of its own, each of which may ask for one more (eco_route.tcl), up to nine.
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.hash
+	rm -f $$@ $(BUILD)/$(1)/5_3_eco_unrouted.odb $(BUILD)/$(1)/5_3_eco_round.txt $(BUILD)/$(1)/5_3_eco_route_again \
+	  $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/5_3_eco_route_*.log
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_plan.tcl RUN_LOG_NAME_STEM=5_3_eco_plan
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_3_eco
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_3_eco_apply
+	for attempt in 1 2 3 4 5 6 7 8 9; do \
+	  [ -f $$@ ] && break; \
+	  [ -f $(BUILD)/$(1)/5_3_eco_unrouted.odb ] || { echo "ECO: no database to route"; exit 1; }; \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco_route_$$$$attempt \
+	    || exit 1; \
+	  [ -f $(BUILD)/$(1)/5_3_eco_route_again ] || break; \
+	done; \
+	[ -f $$@ ] || { echo "ECO: the round was not routed in nine sessions"; exit 1; }
 	mkdir -p $(BUILD)/$(1)/logs
-	cp $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/5_3_eco_plan.log $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/5_3_eco.log \
-	  $(BUILD)/$(1)/logs/
+	cp $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/5_3_eco_plan.log $(BUILD)/$(1)/logs/
+	cat $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/5_3_eco_apply.log \
+	  $$$$(ls $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/5_3_eco_route_*.log 2>/dev/null | sort -V) > $(BUILD)/$(1)/logs/5_3_eco.log
 
 .PHONY: $(1)-eco
 $(1)-eco: $(BUILD)/$(1)/5_3_eco.odb

@@ -359,110 +359,22 @@ if { $buffer_phase && ([llength $clock_misses] || [llength $hold_left] || [lleng
   puts "ECO: [llength $buffers] buffers added, [dict size $nets] nets to route, $destroyed wires removed"
   global_route -end_incremental
 
-  # Remove the wires of a set of nets, which keep their guides
-  proc destroy_wires { nets } {
-    set destroyed 0
-    dict for {name net} $nets {
-      if { [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-    return $destroyed
+  # Hand the round to a routing session of its own (eco_route.tcl)
+  # A route stopped by a pin without an access point (DRT-1231) left the router's markers of that session behind:
+  # in the clean run's partition, 154 markers that 60 iterations never touched, none of which a fresh check of the
+  # saved database found. Each route therefore starts in a new session from this database.
+  set stream [open $build_dir/5_3_eco_round.txt w]
+  dict for {name net} $nets {
+    puts $stream $name
   }
-
-  # Route, starting again where a pin has no access point
-  # A pin whose net kept its wires can be left without an access point (DRT-1231), which stops the route. That
-  # net joins the round. A stopped route can leave wires of the round's nets in the database, which the next
-  # route keeps as they are (partition, clean run: 154 markers that 60 iterations left untouched), so every net of
-  # the round loses its wires again before the next attempt, up to eight times.
-  proc route_round { nets } {
-    set block [ord::get_db_block]
-    for { set attempt 0 } { 1 } { incr attempt } {
-      utl::teeStringBegin
-      set failed [catch { detailed_route -output_drc $::build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 \
-        -verbose 1 } message]
-      set text [utl::teeStringEnd]
-      if { !$failed } {
-        return $nets
-      }
-      if { $attempt >= 8 || ![regexp {Pin (\S+) does not have access point} $text -> stuck] } {
-        error "ECO: detailed route stopped: $message"
-      }
-      # The router prints the database's name of the instance, then the pin after the last slash.
-      set slash [string last / $stuck]
-      set inst [$block findInst [string range $stuck 0 [expr { $slash - 1 }]]]
-      if { $inst == "NULL" } {
-        set inst [$block findInst [string map {\\ {}} [string range $stuck 0 [expr { $slash - 1 }]]]]
-      }
-      if { $inst == "NULL" } {
-        error "ECO: detailed route stopped at $stuck, an instance not found: $message"
-      }
-      set net [[$inst findITerm [string range $stuck [expr { $slash + 1 }] end]] getNet]
-      if { $net == "NULL" } {
-        error "ECO: detailed route stopped at $stuck, a pin without a net: $message"
-      }
-      dict set nets [$net getName] $net
-      set destroyed [destroy_wires $nets]
-      puts "ECO: $stuck had no access point; [$net getName] joins the round, $destroyed wires removed and the\
-        route starts again"
-    }
-  }
-
-  # Signal nets named by the markers of the last route
-  # A marker between a supply and a cell's own shapes names no signal net, and stops the stage.
-  proc marker_nets { } {
-    set block [ord::get_db_block]
-    set nets {}
-    set stream [open $::build_dir/reports/5_3_eco_drc.rpt]
-    foreach line [split [read $stream] \n] {
-      if { ![regexp {^\s*srcs:} $line] } {
-        continue
-      }
-      if { ![regexp {net:} $line] || [llength [regexp -all -inline {net:(?!VDD\M|VSS\M)\S+} $line]] == 0 } {
-        close $stream
-        error "ECO: a marker names no signal net ($line)"
-      }
-      foreach source [regexp -all -inline {net:\S+} $line] {
-        set name [string range $source 4 end]
-        set net [$block findNet $name]
-        if { $net == "NULL" } {
-          set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if { $net == "NULL" } {
-          close $stream
-          error "ECO: marker on net $name, which is not in the database"
-        }
-        if { ![$net isSpecial] } {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    close $stream
-    return $nets
-  }
-
-  # Route the round, then route the nets of any marker left again, up to three times
-  set nets [route_round $nets]
-  for { set pass 1 } { 1 } { incr pass } {
-    set left [marker_nets]
-    if { ![dict size $left] } {
-      break
-    }
-    if { $pass > 3 } {
-      error "ECO: detailed route left markers on [dict size $left] nets after three more routes"
-    }
-    set destroyed [destroy_wires $left]
-    puts "ECO: markers left on [dict size $left] nets; $destroyed wires removed and those nets routed again"
-    route_round $left
-  }
-
-  check_antennas -report_file $build_dir/reports/5_3_eco_antennas.rpt
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
+  close $stream
+  save_stage 5_3_eco_unrouted
+  puts "ECO: [dict size $nets] nets left for routing in 5_3_eco_unrouted.odb"
+  exit
 }
 
+# Nothing to route: the swapped database is the stage's result
+file delete -force $build_dir/5_3_eco_unrouted.odb $build_dir/5_3_eco_round.txt
 save_stage 5_3_eco
 save_picture 5_3_eco
 
