@@ -67,9 +67,18 @@ kit's 320 ps since the new wires are only extracted afterwards; and ``BUFx2`` de
 of each endpoint under the hold margin whose setup has 30 ps to give, or else ahead of the nearest pin on its hold
 path whose setup has, one a round for up to 20 rounds. Output ports are left to their budgets. With every old cell
 locked, the new ones are legalized two sites clear of their neighbours, the wires of each net on a new or moved
-cell or on a cell within 2 um of a new one are removed, and global and detailed routing run incrementally. A net whose pin the router
-finds without an access point (DRT-1231) loses its wires and the route starts again, up to eight times. Where
-nothing is left after the swaps, the routed database is saved as it is. The buffer phase runs only with
+cell or on a cell within 2 um of a new one are removed, and global routing runs incrementally. The database is
+then saved unrouted with its list of nets (``5_3_eco_unrouted.odb``), and ``flow/scripts/eco_route.tcl`` routes
+them in a session of its own. Where the router finds a pin without an access point (DRT-1231), that pin's net
+joins the list, every listed net loses its wires again, and a new session routes them, up to nine sessions. A
+route that ends with any marker stops the stage. Where nothing is left after the swaps, the swapped database is
+saved as it is.
+
+A route restarted in the same session once kept stale markers. In the clean run's partition the first route
+stopped on DRT-1231 in its third iteration, and the second, in the same session, ended at 154 markers that 60
+iterations never touched. ``check_drc`` in a new session found none of them in the saved database, whose
+markers of that check matched the routed database's before the ECO within 3 of about 400, all of them rules that
+the router itself passes. In a session of its own the same round routed to 0 markers. The buffer phase runs only with
 ``ECO_BUFFERS=1`` in the environment, which both levels' configurations now set. In runs 25 and 30 the top's
 buffer phase stopped on DRT-1231 at pins beside its new buffers (``runs/top_first_signoff.rst``, ``runs/top_run30.rst``):
 ``insert_buffer`` appends a number to the name that it is given, so the padding that was meant to keep each new

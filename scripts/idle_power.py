@@ -209,7 +209,7 @@ def model(netlists, out):
                   SUPPORT_DIR / "wau_power_tb.sv"])
 
     # Trace names that begin with an underscore too, because synthesis names most cells and nets so
-    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-j", "4", "--timescale",
+    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-j", "8", "--timescale",
                "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "wau_power_tb", "-Mdir",
                str(out / "obj"), "-o", "wau_power_tb"] + [str(path) for path in sources]
 
