@@ -15,20 +15,22 @@ The block is built in ASAP7 at 1.06 GHz (943 ps) as two levels.
    * - Level
      - Kind
      - Contents
-     - Planned cells
+     - Cells at synthesis
    * - ``wau_partition``
      - hardened, placed four times
      - two banks (four 256x128 macros), one attention slice, its output
        buffer (one 256x128 macro)
-     - 26,000
+     - about 35,100
    * - ``wau_top``
      - top level, its own logic is the spine
      - input stations, scatter unit, dispatcher, window generator, mask
        unit, bitmap (one 64x64 macro), request issuers, bank arbiters,
        crossbar, result drain, AXI4-Lite slave and registers
-     - 17,000 of its own
+     - about 28,100 of its own
 
-The whole block is about 121,000 cells and 21 macros. The slice width
+The whole block is about 168,400 cells at synthesis and 21 macros. The
+first estimate was 26,000 cells a partition and 17,000 in the spine (121,000
+in all), and both measured counts stay open against it as pending rows. The slice width
 ``LANES`` (``wau_pkg``) is 16 by default, and 8 is accepted. At 16 lanes a
 slice scores one key per cycle, so the peak rate is four keys per cycle. At
 8 lanes a key takes two cycles and the peak is two. Cells are counted at
