@@ -12,15 +12,13 @@ crossbar, result drain and the AXI4-Lite registers).
 ![The partition after detailed routing and its timing ECO (run 31)](runs/wau_partition_routed.png)
 ![The top after detailed routing and its timing ECO (run 32)](runs/wau_top_routed.png)
 
-**Status: both levels are signed off.** The partition (run 31: run 29's routed layout with its timing ECO run
-again by the committed flow, 49 threshold-voltage swaps and 8 buffers) and the top (run 32, placed and routed
-from the floorplan on run 31's finished views, with a timing ECO of 98 swaps and 5 buffers) each have a whole
-sign-off run in both modes that says SIGNOFF PASS, first on the bench of their commits (28 and 29 checks) and
-again on the bench of commit 061536b, which added two runs (27 checks with `--record` at the partition, 30 at
-the top; `runs/partition_run31.rst`, `runs/top_run32.rst`). Flat timing across both levels passes at
-SS and FF, and the scan shift simulation passes on every chain of both final databases. `signoff/pending` holds
-only the two cell-count rows, where the design is larger than the plan's estimates. The RTL is frozen at commit
-8e141ea (`runs/rtl_freeze.rst`).
+**Status: not yet signed off by one `make signoff`.** Partition run 31 and top run 32 each passed a whole
+sign-off run, but on databases carried between runs and with an older flow. The design counts as signed off
+only when one `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and every own check
+passes. A clean build of both levels (runs 40 and 41, `runs/clean_run.rst`) is under way: the partition's
+own sign-off run on run 40 says SIGNOFF PASS, and the top was in its timing ECO when this README was written.
+The figures below are still those of runs 31 and 32. `signoff/pending` holds the two cell-count rows, where
+the design is larger than the first estimates.
 
 ## Targets
 
