@@ -314,9 +314,11 @@ do not fail the view. With ``scan_en`` at 1 on their test pins, OpenSTA
 disables the clock arcs of the clock gates, so the registers behind them
 launch no timed path. In the partition alone this leaves 4,044 of its 4,048
 scan inputs untimed in shift mode, with the functional data inputs and the
-memories' pins (final database of the clean run's partition at commit
-61689bc, without parasitics). Shift timing therefore covers only the ports and the few registers
-outside the gates, and the chains rest on the scan shift simulation.
+memories' pins (final database of partition run 40, without parasitics).
+Shift timing in this view therefore covers only the ports and the few
+registers outside the gates. The sign-off command times the registers behind
+such gates in its own shift mode, and the scan shift simulation shifts every
+chain.
 
 Flat timing of runs 31 and 32 was read in functional mode by
 ``scripts/flat_timing.sh``, which links the two final netlists of the
@@ -430,8 +432,8 @@ holds every partition pin to it.
 The top's clock tree balances each partition against the mean clock latency
 of the partition's registers, measured from the clock pin with extracted
 parasitics and written beside the partition's views
-(``wau_partition_clock_CORNER.txt``). The figures below are those of the clean
-run's partition at commit 61689bc, over its 4,048 registers, with the clock
+(``wau_partition_clock_CORNER.txt``). The figures below are those of partition
+run 40, over its 4,048 registers, with the clock
 gates and memories left out. During clock tree synthesis the top adds
 root buffers ahead of a partition's clock pin while the pin's arrival plus the
 slow figure stays more than 10 ps below the mean latency of the top's own
