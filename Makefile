@@ -231,9 +231,10 @@ check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 
 # Sign-off of both levels and the project's own checks
 # Every step runs even after a failure, so that one run lists every miss. Only SIGNOFF PASS counts as a pass,
-# so a level that its pending list leaves open fails here too. Both levels' sign-off runs go side by side, and
-# then the own checks, which read their reports, OWN_JOBS at a time. The sign-off runs record their figures in
-# runs/signoff.csv, which is committed with the run's record.
+# so a level that its pending list leaves open fails here too. The partition's sign-off run comes first, since
+# the top's levels check and its power read the partition's finished run; side by side, the top found none.
+# The own checks, which read both runs' reports, then go OWN_JOBS at a time. The sign-off runs record their
+# figures in runs/signoff.csv, which is committed with the run's record.
 OWN_CHECKS := \
   "xcheck bash scripts/xcheck.sh" \
   "scan_shift-wau_partition bash scripts/scan_shift.sh wau_partition build/wau_partition/final.odb" \
@@ -243,7 +244,7 @@ OWN_CHECKS := \
   "slvt_share python3 scripts/slvt_share.py" \
   "floorplan bash scripts/measure_floorplan.sh" \
   "idle_power python3 scripts/idle_power.py"
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 12
 OWN_JOBS ?= 4
 
 .PHONY: signoff
@@ -253,9 +254,8 @@ signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(PARTITION_VIEW
 	@for level in $(LEVELS); do \
 	  log=$(BUILD)/measure/signoff/$$level.log; \
 	  echo "signoff: signoff run signoff/$$level.toml --record -j $(SIGNOFF_CORES), log $$log"; \
-	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_CORES) > $$log 2>&1 & \
-	done; \
-	wait
+	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_CORES) > $$log 2>&1; \
+	done
 	@for check in $(OWN_CHECKS); do \
 	  set -- $$check; \
 	  name=$$1; \

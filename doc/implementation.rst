@@ -89,9 +89,10 @@ without an access point. What neither step mends stays in the stage's report.
 
 ``make LEVEL-STAGE`` runs a level up to a stage, and each stage starts from the saved database of the one
 before. A stage runs again only when the content of its inputs changes. ``make`` builds both levels to GDS, and
-``make signoff`` runs the sign-off command on both levels side by side (``SIGNOFF_CORES`` each, 7 unless set),
-with ``--record`` so that their figures go to ``runs/signoff.csv``, and then the project's own checks, four at a
-time (``OWN_JOBS``). Its last lines sum up every step, and it fails if any step fails.
+``make signoff`` runs the sign-off command on the partition and then on the top (``SIGNOFF_CORES`` threads, 12
+unless set), with ``--record`` so that their figures go to ``runs/signoff.csv``, and then the project's own
+checks, four at a time (``OWN_JOBS``). The top's run reads the partition's finished run for its ``levels``
+check and the partitions' power, so the two must not overlap. Its last lines sum up every step, and it fails if any step fails.
 
 Repair aims
 -----------
