@@ -49,8 +49,8 @@ taps, except where marked.
 | 37 | wau_partition | 29,365 | synthesis only, size trial: LANES 8 | | | | | | | | size_attempts.rst |
 | 38 | wau_top | 27,123 | synthesis only, size trial: the platform's area script in ABC | | | | | | | | size_attempts.rst |
 | 39 | wau_top | 29,447 | synthesis only, hierarchy kept to count the spine's units | | | | | | | | size_attempts.rst |
-| 40 | wau_partition | 35,089 | GDS from a fresh clone by one `make` on 12 threads (commits 61689bc to 055bc24, resumed twice at the ECO); ECO of 32 swaps and 5 buffers routed to 0 markers in a second routing session; own sign-off run: SIGNOFF PASS | +7.1 (sign-off +7.05) | 0.0 | +6.0 (sign-off +6.16) | 0 | 0 | 22,009 die | | clean_run.rst |
-| 41 | wau_top | 28,054 | from the floorplan on run 40's views in the same `make`: global route +2.2 ps after two repairs, detailed route to 0 markers in 62 min (+2.5 ps extracted), ECO of 23 swaps and 9 buffers whose route needed more than one session (a pin without an access point each time) | +2.5 at detail_route | 0.0 | -8.2 at detail_route | 0 | 0 | 94,150 with the partitions | | clean_run.rst |
+| 40 | wau_partition | 35,089 | GDS from a fresh clone by one `make` on 12 threads (commits 61689bc to 055bc24, resumed twice at the ECO); ECO of 32 swaps and 5 buffers routed to 0 markers in a second routing session; `make signoff` at 127814f: SIGNOFF PASS (28 checks, lock compared) | +7.1 (sign-off +7.05) | 0.0 | +6.0 (sign-off +6.16) | 0 | 0 | 22,009 die | | clean_run.rst, signoff_wau_partition_run40.txt |
+| 41 | wau_top | 28,054 | from the floorplan on run 40's views in the same `make`: global route +2.2 ps after two repairs, detailed route to 0 markers in 62 min, ECO of 23 swaps and 9 buffers routed to 0 markers in the third of three sessions; `make signoff` at 127814f: SIGNOFF FAIL on slack (hold -2.9 ps at FF), clocks (slew 80.0 ps, port skew 78.5 ps) and levels (partition run not finished, the Makefile's fault) | +8.8 (sign-off 0.0 at the borrowing lockups) | 0.0 | -2.9 (sign-off -2.90) | 0 | 0 | 123,490 die | | clean_run.rst, signoff_wau_top_run41.txt |
 
 The routed figures of runs 16 and 18 come from the flow's own extraction, which then took every via as ideal
 (``runs/timing_eco.rst``); from run 23 it uses the platform's via resistance and equals sign-off's. Their hold figure is a scan input
