@@ -199,3 +199,16 @@ route, so every cell past the floorplan stands differently. Run 41 was placed on
 fitted layer capacitance, which the placer's timing reads too, and routed with the second repair at global
 route, so its setup going into the ECO was +2.5 ps where run 32's was -38.8 ps. Its clock tree and ECO differ
 from run 32's in where the gated groups and far registers ended, which is what moved port skew and clock slew.
+
+Next steps
+----------
+
+* The ECO's clock buffers: buffer a clock net only where the far registers lie close together, and time hold
+  again on the extracted layout after the buffers' nets are routed, with a hold round on what they moved.
+  ``eco_clock_buffer_0`` served 11 pins spread over five arbiters and the drain.
+* Port skew: the gated group of ``g_issuer[1]``'s slot registers is late, and the gate balancing only delays
+  early groups. Its gate's subtree needs less insertion, or the gate a place nearer the root.
+* The ECO's routing sessions: at a pin without an access point, take into the round the nets of every cell of
+  the same master and column, since both stops of run 41 were on ``SDFHx1_ASAP7_75t_L`` cells at one x, and
+  each session cost over 30 minutes.
+* ``make signoff`` again, with the partition's run first, so that ``levels`` and the top's power read it.

@@ -17,7 +17,10 @@ which misses three items: hold at FF by 2.9 ps on one scan path, clock slew at t
 against 60 ps) and port skew (78.5 ps at SS against 47.15 ps). The first two come from one clock buffer that
 the timing ECO added, the third from a late gated group of the tree. Each stands in `signoff/pending` with its
 figure and cause, beside the two cell-count rows. Earlier runs 31 and 32 passed whole sign-off runs, but on
-databases carried between runs and with an older flow, so they do not sign the design off.
+databases carried between runs and with an older flow, so they do not sign the design off. The top's
+`levels` check also failed in that run, because `make signoff` ran both levels side by side and the top found
+no finished partition run; the Makefile runs them in turn again. Release 1.0 is not named yet: the hand-off
+views of runs 40 and 41 build (`make handoff`), but the top is not signed off.
 
 ## Targets
 
@@ -74,7 +77,7 @@ only when the content of its inputs changes, so a build folder kept from an earl
 
 | Command | What it does |
 |---|---|
-| `make NUM_CORES=12` | both levels to GDS, the partition first, each stage saving a database under `build/LEVEL/`; about 1 h for the partition and about 3 h 30 min for the top on 12 threads |
+| `make NUM_CORES=12` | both levels to GDS, the partition first, each stage saving a database under `build/LEVEL/`; about 1 h 30 min for the partition and 3 h 30 min for the top on 12 threads (runs 40 and 41) |
 | `make LEVEL-STAGE` | one level up to a stage (`synth`, `floorplan` to `detail_route`, `eco`, `finish`, `gds`, `abstract`) |
 | `make signoff` | the sign-off runs of both levels side by side (with `--record`), then the project's own checks, one summary line each; only SIGNOFF PASS at both levels and every own check passing signs the design off |
 | `make handoff` | the views of both levels and the flat view under `build/handoff`, described in `doc/integration.rst` |
