@@ -343,9 +343,36 @@ sign-off runs separately and reads each corner's parasitics.
 
 The setup figure at SS is 0.0 ps where the entry lockup latches borrow. At FF
 the paths that cross a partition boundary hold with +5.7 ps. Shift mode was
-not timed flat. ``scripts/flat_netlist.sh`` has so far run only on its own
-test cases, so the first figures of the flat view itself will be those that
-``make handoff`` writes into ``reports/``.
+not timed flat. The flat view of runs 40 and 41, as ``make handoff`` built it
+and read it back, gives the following. Every net was annotated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Mode and corner
+     - Setup WNS
+     - Hold WNS
+     - Result
+   * - ``func`` SS
+     - 0.0 ps
+     - +19.0 ps
+     - pass
+   * - ``func`` FF
+     - +95.5 ps
+     - -2.9 ps
+     - fail, the top's one hold miss (``u_drain.input_data[295]``)
+   * - ``shift`` SS
+     - +4,397.3 ps
+     - +28.3 ps
+     - pass
+   * - ``shift`` FF
+     - +4,636.2 ps
+     - -2.9 ps
+     - fail, the same path
+
+So ``make handoff`` builds every view of runs 40 and 41 and then fails on the
+flat view's hold at FF, as it should while the top is not signed off.
 
 
 Partition budgets
