@@ -151,12 +151,12 @@ Own checks
 The own checks of ``make signoff`` ran after both sign-off runs, four at a time. Their summary lines::
 
     PASS  xcheck                   XCHECK PASS
-    ----  scan_shift-wau_partition not finished when this record was written
-    ----  scan_shift-wau_top       not finished when this record was written
-    ----  flat_timing              not finished when this record was written
-    ----  latency                  not finished when this record was written
-    ----  slvt_share               not finished when this record was written
-    ----  floorplan                not finished when this record was written
+    PASS  scan_shift-wau_partition SCAN SHIFT PASS
+    PASS  scan_shift-wau_top       SCAN SHIFT PASS
+    FAIL  flat_timing              flat timing FF: FAIL, setup 95.5 ps (TNS 0.0), hold -2.9 ps (TNS -2.9), boundary setup 178.8 hold 11.1 ps, parasitics 0 unannotated, 0 partially annotated, 734 drivers without a load, 0 unconstrained endpoints, 214 s: hold slack -2.9 ps
+    PASS  latency                  LATENCY PASS: read latency 6 cycles (bound 8) held in 12883 cycles; one-cycle round-robin grants held in 103064 arbiter cycles, with 7028 request cycles spent waiting
+    PASS  slvt_share               SLVT PASS: 2 files, each within 28%
+    PASS  floorplan                FLOORPLAN PASS: wau_partition wau_top
     ----  idle_power               not finished when this record was written
 
 A check marked as not finished was still running when this record was committed, so it has no result here.

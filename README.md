@@ -35,20 +35,20 @@ Figures that rest on the memories' typical-only or abstract models are estimates
 | Hold at FF | >= 0 | partition +6.16 ps (SS +17.9, TT +14.2); top **-2.90 ps** on one scan path, open in `signoff/pending`; an estimate where a path meets a memory | same |
 | Shift mode | 10 ns, hold included | partition setup +4.65 ns; top setup passes; hold as in func | same |
 | Die area | partition <= 22,100 um2, top <= 123,600 um2 | 22,009 um2 and 123,490 um2 (goals pass) | same (goals) |
-| Flat timing at SS and FF | closes across both levels | the flat view of `make handoff` read back in OpenSTA: SS setup 0.0 ps, hold +19.0 ps; FF setup +95.5 ps, hold **-2.9 ps** (the top's miss); `scripts/flat_timing.sh` was still running when this README was written | `make handoff` (`scripts/flat_netlist.sh`) on runs 40 and 41 |
+| Flat timing at SS and FF | closes across both levels | fails at FF on the top's one miss: SS setup 0.0 ps, hold +19.0 ps; FF setup +95.5 ps, hold **-2.9 ps**; boundary paths hold +11.1 ps at FF | `scripts/flat_timing.sh` in `make signoff`, runs 40 and 41 |
 | Sustained rate | >= 75% of peak (3.0 keys per cycle at 16 lanes) | 3.115 keys per cycle, 77.9% (bench `+test=workload`) | sign-off bench, runs 40 and 41 |
-| Read latency | <= 8 cycles, equal for near and far banks | 6 cycles at every bank (the RTL's assertions held in all 12,883 cycles of the workload run) | `scripts/measure_latency.py` (RTL, unchanged since the freeze at 8e141ea) |
+| Read latency | <= 8 cycles, equal for near and far banks | 6 cycles at every bank, assertions held in all 12,883 cycles; one-cycle round-robin grants held in 103,064 arbiter cycles | `scripts/measure_latency.py` in `make signoff` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | sign-off coverage, runs 40 and 41 |
 | Mutants | 85% over all modules, 70% in control logic | top 27 of 30 and 20 of 20 in the draw of commit 8ffe1a4, survivors 2, 13 and 16 again in the clean run's draw; partition 29 of 30 and 18 of 20 | sign-off mutants |
 | Partition cells | about 26,000 (ceiling 78,000) | 35,089 at synthesis (LANES 16); open in `signoff/pending` after three attempts, best 34,420 (`runs/size_attempts.rst`) | runs 18, 40 and 33 to 37 |
 | Spine cells | about 17,000 (ceiling 51,000) | 28,054 at synthesis; open in `signoff/pending`, best 27,123 (`runs/size_attempts.rst`) | runs 32, 41, 38 and 39 |
-| Partition utilization | 54% | 54.0% at the floorplan | `scripts/measure_floorplan.sh`, run 18 (the floorplan is unchanged) |
-| SLVT share | <= 28% at each level | not yet run on runs 40 and 41; partition 0.57% (run 31), top 0.82% (run 32) | `scripts/slvt_share.py` |
-| Idle standard-cell power | <= 15% of full load | not yet run on runs 40 and 41; 8.2% on runs 31 and 32 | `scripts/idle_power.py` |
+| Partition utilization | 54% | 54.0% at the floorplan, 57.4% placed; channels 10.15 um with no cells (at most 12 um) | `scripts/measure_floorplan.sh` in `make signoff`, runs 40 and 41 |
+| SLVT share | <= 28% at each level | partition 0.62%, top 1.20% (final databases) | `scripts/slvt_share.py` in `make signoff` |
+| Idle standard-cell power | <= 15% of full load | not finished when this README was written; 8.2% on runs 31 and 32 | `scripts/idle_power.py` |
 | Static IR drop | <= 1% partition, 2% top | partition 0.37%; top 1.95% on VDD, 13.6 mV at the bitmap memory (estimates) | sign-off ir, runs 40 and 41 |
 | Clock slew at TT | <= 60 ps | partition 40.6 ps; top **80.0 ps** on 5 pins of one ECO clock buffer's net, open in `signoff/pending` | sign-off clocks, runs 40 and 41 |
 | Skew at port registers | sign-off's limit, 47.15 ps for clk | partition 33.6 ps; top **78.5 ps** at SS, open in `signoff/pending` | same |
-| Scan | 2 chains a partition, 8 at the top | not yet run on runs 40 and 41; passed on every chain of runs 31 and 32 | `scripts/scan_shift.sh` |
+| Scan | 2 chains a partition, 8 at the top | the shift simulation passes on every chain of both final databases | `scripts/scan_shift.sh` in `make signoff` |
 
 ## What is open
 
