@@ -157,7 +157,7 @@ The own checks of ``make signoff`` ran after both sign-off runs, four at a time.
     PASS  latency                  LATENCY PASS: read latency 6 cycles (bound 8) held in 12883 cycles; one-cycle round-robin grants held in 103064 arbiter cycles, with 7028 request cycles spent waiting
     PASS  slvt_share               SLVT PASS: 2 files, each within 28%
     PASS  floorplan                FLOORPLAN PASS: wau_partition wau_top
-    ----  idle_power               not finished when this record was written
+    PASS  idle_power               IDLE POWER PASS: idle 8.862 mW against full load 110.648 mW of standard-cell power: 8.0% (limit 15%), typical corner, final netlists with typical parasitics
 
 A check marked as not finished was still running when this record was committed, so it has no result here.
 The flat view that ``make handoff`` builds (both final netlists in one file, both levels' SPEF) read back in

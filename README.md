@@ -44,7 +44,7 @@ Figures that rest on the memories' typical-only or abstract models are estimates
 | Spine cells | about 17,000 (ceiling 51,000) | 28,054 at synthesis; open in `signoff/pending`, best 27,123 (`runs/size_attempts.rst`) | runs 32, 41, 38 and 39 |
 | Partition utilization | 54% | 54.0% at the floorplan, 57.4% placed; channels 10.15 um with no cells (at most 12 um) | `scripts/measure_floorplan.sh` in `make signoff`, runs 40 and 41 |
 | SLVT share | <= 28% at each level | partition 0.62%, top 1.20% (final databases) | `scripts/slvt_share.py` in `make signoff` |
-| Idle standard-cell power | <= 15% of full load | not finished when this README was written; 8.2% on runs 31 and 32 | `scripts/idle_power.py` |
+| Idle standard-cell power | <= 15% of full load | 8.0%: 8.862 mW idle against 110.648 mW at full load, typical corner, 100% of pins annotated | `scripts/idle_power.py` in `make signoff`, runs 40 and 41 |
 | Static IR drop | <= 1% partition, 2% top | partition 0.37%; top 1.95% on VDD, 13.6 mV at the bitmap memory (estimates) | sign-off ir, runs 40 and 41 |
 | Clock slew at TT | <= 60 ps | partition 40.6 ps; top **80.0 ps** on 5 pins of one ECO clock buffer's net, open in `signoff/pending` | sign-off clocks, runs 40 and 41 |
 | Skew at port registers | sign-off's limit, 47.15 ps for clk | partition 33.6 ps; top **78.5 ps** at SS, open in `signoff/pending` | same |
