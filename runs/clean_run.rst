@@ -159,7 +159,6 @@ The own checks of ``make signoff`` ran after both sign-off runs, four at a time.
     PASS  floorplan                FLOORPLAN PASS: wau_partition wau_top
     PASS  idle_power               IDLE POWER PASS: idle 8.862 mW against full load 110.648 mW of standard-cell power: 8.0% (limit 15%), typical corner, final netlists with typical parasitics
 
-A check marked as not finished was still running when this record was committed, so it has no result here.
 The flat view that ``make handoff`` builds (both final netlists in one file, both levels' SPEF) read back in
 OpenSTA gives the same figures: SS setup 0.0 ps and hold +19.0 ps, FF setup +95.5 ps and hold -2.9 ps on the
 top's one hold miss, with no unannotated net.
