@@ -507,8 +507,8 @@ whose power comes only from abstract models.
    * - bank read latency, far bank
      - 6 cycles (5.66 ns)
      - ``scripts/measure_latency.py`` at commit 61689bc
-   * - isolated query latency, one-key window, from acceptance to
-       ``result_valid``
+   * - isolated query latency, one-key window, from the ``clk`` edge that
+       takes the query to the first edge at which ``result_valid`` is 1
      - 51 cycles (48.1 ns)
      - bench ``+test=idle`` in the sign-off of top run 32
    * - sustained rate on the workload (40% occupancy, mixed dilation)

@@ -216,6 +216,8 @@ choice of slice is free and not visible at the ports, so the order of
 results across queries is free and you must match results to queries by
 tag. ``result_ready`` may stay low for any time. Nothing is lost, and the
 block stops taking queries when every slice's output buffer is reserved.
+With ``result_ready`` held low from an idle block, that is after 514 queries
+(128 a slice and two in the input station).
 
 
 Registers
@@ -247,11 +249,11 @@ The AXI4-Lite slave runs on ``cfg_clk`` and is reset by the synchronized
      - STATUS
      - RO
      - see below
-     - core state, read from ``clk`` registers
+     - core state, read from ``clk`` registers. Other bits read 0.
    * - 0x0C
      - LANES
      - RO
-     - 0x00000010
+     - 0x00000010 at 16 lanes, 0x00000008 at 8
      - bits 4:0 the slice width ``LANES``. Other bits read 0.
 
 .. list-table::
@@ -280,19 +282,20 @@ The AXI4-Lite slave runs on ``cfg_clk`` and is reset by the synchronized
      - 0
    * - 4
      - BUSY
-     - a query was accepted and its result not yet taken at the result
-       port, or a token was accepted and not yet written
-     - 0
+     - a token, query or marker is held in the core, a query's result is
+       not yet taken at the result port, or a bitmap clear is running
+     - 1 during the bitmap clear, then 0
 
 ENABLE gates only queries. A query already accepted always finishes, and
 tokens never depend on ENABLE. SCALE is captured when a query is accepted
 and travels with it to the slice.
 
 The slave takes a write's address and data together. ``axi_awready`` and
-``axi_wready`` are 1 together for one cycle when ``axi_awvalid`` and
-``axi_wvalid`` are both 1 and no write response is pending. ``axi_bvalid``
-rises in the next cycle and holds until ``axi_bready``. ``axi_arready`` is 1
-for one cycle when ``axi_arvalid`` is 1 and no read data is pending.
+``axi_wready`` are 1 together for the one cycle after a ``cfg_clk`` edge at
+which ``axi_awvalid`` and ``axi_wvalid`` are both 1 and no write response is
+pending. ``axi_bvalid`` rises in the next cycle and holds until
+``axi_bready``. ``axi_arready`` is 1 for the one cycle after a ``cfg_clk``
+edge at which ``axi_arvalid`` is 1 and no read data is pending.
 ``axi_rvalid`` rises in the next cycle and holds until ``axi_rready``. A
 write honours ``axi_wstrb`` per byte, so CONTROL and SCALE change only when
 ``axi_wstrb[0]`` is 1.
@@ -323,7 +326,8 @@ write honours ``axi_wstrb`` per byte, so CONTROL and SCALE change only when
 A read carries the value that the register held just before the
 ``cfg_clk`` edge that takes the read address. A read and a write of one
 register taken at the same edge therefore return the old value. STATUS is
-sampled at that same edge.
+sampled at that same edge and shows the core state of up to 2 ``clk``
+cycles before it.
 
 
 Partition ports
@@ -544,7 +548,8 @@ SCALE hold the new value from W on. A ``clk`` edge coincides with W.
 Resets during traffic
 ~~~~~~~~~~~~~~~~~~~~~
 
-The outputs take these values while a reset is in force.
+The outputs take these values while a reset is in force, from the third
+edge of its clock at which the reset is sampled low.
 
 .. list-table::
    :header-rows: 1
@@ -570,20 +575,22 @@ The outputs take these values while a reset is in force.
      - unaffected
      - not defined
 
-A core reset drops every token, query and result held in the block and
-every tile's content. Count the ``clk`` rising edges from the first one at
-which ``rst_n`` is sampled low. Transfers can still take place at that edge
-and the next, while the assertion passes the synchronizer, and they are
-dropped with the rest. From the third edge on, no token, query or result
-transfer takes place until the reset has ended and both tiles of the bitmap
-are cleared. ``token_ready`` and STATUS.READY then rise, no later than 64
-``clk`` cycles after ``rst_n`` rises. ``query_ready`` stays 0 until a tile
-is current and ENABLE is 1. No result of a query accepted before the reset
-ever appears. CONTROL and SCALE keep their values, and AXI4-Lite traffic
+A core reset drops every token, query and result held in the block and every
+tile's content. Count the ``clk`` rising edges from the first one at which
+``rst_n`` is sampled low. Transfers can still take place at that edge and
+the next, while the assertion passes the synchronizer. A token or query
+taken at these edges is dropped with the rest, and a result taken there is
+complete. From the third edge on, no token, query or result transfer takes
+place until the reset has ended and both tiles of the bitmap are cleared.
+``token_ready`` and STATUS.READY then rise, no later than 64 ``clk`` cycles
+after ``rst_n`` rises. ``query_ready`` stays 0 until a tile is current and
+ENABLE is 1. No result of a query accepted before the reset appears after
+the second edge. CONTROL and SCALE keep their values, and AXI4-Lite traffic
 goes on.
 
 A configuration reset returns CONTROL and SCALE to their defaults, which
-acts on queries like a write of the defaults under the rules above. Counting
+acts on queries like a write of the defaults, taken at the third ``cfg_clk``
+edge at which ``cfg_rst_n`` is sampled low, under the rules above. Counting
 the ``cfg_clk`` edges in the same way, no AXI4-Lite transfer takes place
 from the third edge on until the reset ends, and a transaction in progress
 is dropped without a response. After ``cfg_rst_n`` rises, no transfer takes
