@@ -12,6 +12,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 LEVELS := wau_partition wau_top
 RTL := $(sort $(wildcard rtl/*.sv))
+# Each level's synthesis reads the files of its design description; the top's are all of them.
+RTL.wau_partition := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/wau_partition.json"))["files"]))')
+RTL.wau_top := $(RTL)
 STAGE_SCRIPTS := flow/scripts/load.tcl flow/scripts/scan.tcl
 ECO_SCRIPTS := flow/scripts/eco_common.tcl flow/scripts/eco_plan.tcl flow/scripts/eco_apply.tcl \
   flow/scripts/eco_route.tcl
@@ -47,8 +50,8 @@ LEVEL_INPUTS.wau_top := flow/wau_top/config.mk $(wildcard flow/wau_top/*.tcl) co
 
 # Synthesis
 define synth_rules
-$(BUILD)/$(1)/synth.hash: $(RTL) flow/scripts/synth.tcl flow/$(1)/config.mk constraints/$(1).func.sdc FORCE
-	$$(call stamp,$$@,$(RTL) flow/scripts/synth.tcl flow/$(1)/config.mk constraints/$(1).func.sdc)
+$(BUILD)/$(1)/synth.hash: $(RTL.$(1)) flow/scripts/synth.tcl flow/$(1)/config.mk constraints/$(1).func.sdc FORCE
+	$$(call stamp,$$@,$(RTL.$(1)) flow/scripts/synth.tcl flow/$(1)/config.mk constraints/$(1).func.sdc)
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.hash
 	rm -f $(call orfs_results,$(1))/clock_period.txt

@@ -212,6 +212,11 @@ foreach clock [all_clocks] {
     $latency $target]
 }
 
+# Bring late clock gates forward with the level's own step, ahead of the balancing of early gates
+if { [info exists ::env(CTS_LATE_GATES_TCL)] } {
+  source $::env(CTS_LATE_GATES_TCL)
+}
+
 # Delay the early clock gates toward the mean register latency
 # Each gate's subtree is balanced on its own, and in run 24 the gated groups of clk ended 635 to 755 ps from the
 # root, which put the port registers up to 76 ps from their mean. Buffers at a gate's clock input raise all of

@@ -66,13 +66,21 @@ proc pin_location { pin } {
 }
 
 # Hold endpoints under the margin at the fast corner, as pin names with their slack in ps
+# An endpoint whose register is clocked from a new clock buffer's net gets the further margin.
 proc hold_misses { } {
   set misses {}
+  set widest [expr { $::hold_margin + $::clock_buffer_hold_extra }]
   foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max $::hold_margin] {
+      -endpoint_path_count 1 -slack_max $widest] {
     set slack [ps [$path_end slack]]
-    if { $slack < $::hold_margin } {
-      lappend misses [get_full_name [$path_end pin]] $slack
+    set pin [$path_end pin]
+    set margin $::hold_margin
+    set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+    if { $clock_pin != "" && [string match eco_clock_net_* [get_full_name [get_nets -of_objects $clock_pin]]] } {
+      set margin $widest
+    }
+    if { $slack < $margin } {
+      lappend misses [get_full_name $pin] $slack
     }
   }
   return $misses
@@ -159,34 +167,55 @@ if { $buffer_phase && ([llength $clock_misses] || [llength $hold_left] || [lleng
   }
   set count 0
   foreach net [dict keys $over] {
-    set pins [dict get $by_net $net]
     set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
-    set cell [get_property [$driver instance] ref_name]
-    set sx 0.0
-    set sy 0.0
-    foreach pin $pins {
-      if { [regexp {^wau_} [get_property [$pin instance] ref_name]] } {
-        set cell $::env(CTS_ROOT_BUFFER)
-      }
-      lassign [pin_location $pin] x y
-      set sx [expr { $sx + $x }]
-      set sy [expr { $sy + $y }]
-    }
-    set x [expr { $sx / [llength $pins] }]
-    set y [expr { $sy / [llength $pins] }]
-    # Registers far from the net's driver get the buffer half way, so that neither wire is long: a buffer beside
-    # them (run 30's trial) would still see the long wire's slew at its input.
     lassign [pin_location $driver] dx dy
-    if { abs($x - $dx) + abs($y - $dy) > $::clock_buffer_reach } {
-      set x [expr { ($x + $dx) / 2.0 }]
-      set y [expr { ($y + $dy) / 2.0 }]
+
+    # Group the pins around the first pin of each group
+    set groups {}
+    foreach pin [dict get $by_net $net] {
+      lassign [pin_location $pin] x y
+      set joined 0
+      for { set i 0 } { $i < [llength $groups] } { incr i } {
+        lassign [lindex $groups $i] gx gy members
+        if { abs($x - $gx) + abs($y - $gy) <= $::clock_group_reach } {
+          lset groups $i [list $gx $gy [concat $members [list $pin]]]
+          set joined 1
+          break
+        }
+      }
+      if { !$joined } {
+        lappend groups [list $x $y [list $pin]]
+      }
     }
-    set name eco_clock_buffer_$count
-    insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pins -location [list $x $y] \
-      -buffer_name $name -net_name eco_clock_net_$count
-    lappend buffers $name
-    puts "ECO: $cell $name at ([format %.1f $x], [format %.1f $y]) drives [llength $pins] clock pins of $net"
-    incr count
+
+    foreach group $groups {
+      set pins [lindex $group 2]
+      set cell [get_property [$driver instance] ref_name]
+      set sx 0.0
+      set sy 0.0
+      foreach pin $pins {
+        if { [regexp {^wau_} [get_property [$pin instance] ref_name]] } {
+          set cell $::env(CTS_ROOT_BUFFER)
+        }
+        lassign [pin_location $pin] x y
+        set sx [expr { $sx + $x }]
+        set sy [expr { $sy + $y }]
+      }
+      set x [expr { $sx / [llength $pins] }]
+      set y [expr { $sy / [llength $pins] }]
+      # Registers far from the net's driver get the buffer half way, so that neither wire is long: a buffer
+      # beside them (run 30's trial) would still see the long wire's slew at its input.
+      if { abs($x - $dx) + abs($y - $dy) > $::clock_buffer_reach } {
+        set x [expr { ($x + $dx) / 2.0 }]
+        set y [expr { ($y + $dy) / 2.0 }]
+      }
+      set name eco_clock_buffer_$count
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pins -location [list $x $y] \
+        -buffer_name $name -net_name eco_clock_net_$count
+      lappend buffers $name
+      puts "ECO: $cell $name at ([format %.1f $x], [format %.1f $y]) drives [llength $pins] clock pins of $net"
+      incr count
+    }
   }
 
   # Signal slew: a buffer half way along each net whose driver or loads are over the slew limit at the slow

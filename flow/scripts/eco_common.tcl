@@ -25,6 +25,13 @@ set ::max_rounds 40
 set ::signal_slew_limit 288.0
 set ::slew_buffer_cell BUFx4_ASAP7_75t_R
 set ::clock_buffer_reach 40.0
+# Each clock buffer drives one group of registers within 15 um of the group's centre. In run 41 one buffer served
+# 11 clock pins of five arbiters and the drain, and its routed net read 80 ps of slew.
+set ::clock_group_reach 15.0
+# Registers behind a new clock buffer are held to a further 10 ps of hold, since the buffer's net is timed without
+# wires until the layout is extracted again. In run 41 a drain register behind such a buffer read at least 8.9 ps
+# less after extraction than in the ECO, and missed hold by 2.9 ps.
+set ::clock_buffer_hold_extra 10.0
 
 proc ps { seconds } {
   return [expr { $seconds * 1e12 }]

@@ -51,6 +51,21 @@ if { $failed } {
     error "ECO: detailed route stopped at $stuck, a pin without a net: $message"
   }
   dict set nets [$net getName] $net
+
+  # Take in the cells of the same master in the same column too
+  # Both stops of run 41's first two sessions were at scan flops of one master at one x, one cell after the other.
+  set column [lindex [$inst getLocation] 0]
+  set master [$inst getMaster]
+  foreach other [$block getInsts] {
+    if { [$other getMaster] == $master && [lindex [$other getLocation] 0] == $column } {
+      foreach iterm [$other getITerms] {
+        set other_net [$iterm getNet]
+        if { $other_net != "NULL" && ![$other_net isSpecial] } {
+          dict set nets [$other_net getName] $other_net
+        }
+      }
+    }
+  }
   set destroyed 0
   dict for {name round_net} $nets {
     if { [$round_net getWire] != "NULL" } {

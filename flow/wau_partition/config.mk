@@ -6,9 +6,10 @@ export DESIGN_NAME = wau_partition
 export DESIGN_NICKNAME = wau_partition
 
 # Sources and constraints
-# The package must come first, or slang fails to elaborate.
-export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/wau_pkg.sv \
-  $(filter-out %/wau_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+# The partition's own files, as its design description lists them, with the package first, or slang fails to
+# elaborate. The spine's files are left out, so that a change there leaves the partition's stamps alone.
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; \
+  print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/wau_partition.json))
 export SDC_FILE = $(PROJECT_DIR)/constraints/wau_partition.func.sdc
 export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/wau_partition.shift.sdc
 

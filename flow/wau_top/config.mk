@@ -91,6 +91,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 # delay of one at the slow corner.
 export GATE_BALANCE_MARGIN = 20
 export GATE_BALANCE_STEP = 18
+# Gated groups more than the same margin after the mean have their gate moved up the tree first.
+export CTS_LATE_GATES_TCL = $(PROJECT_DIR)/flow/wau_top/cts_late_gates.tcl
 
 # Partitions whose registers would be clocked more than 10 ps ahead of the top's mean register latency, counted
 # with the mean latency that the partition writes beside its views, get root buffers ahead of their pin buffer.
