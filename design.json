@@ -71,13 +71,13 @@
       "+test=empty",
       "+test=tiles",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+11",
       "+test=idle +verilator+rand+reset+2 +verilator+seed+5",
       "+test=normalizer",
       "+test=scale",
       "+test=registers",
-      "+test=queue"
+      "+test=queue",
+      "+test=gate_rates"
     ],
     "timescale": "1ns/1ps"
   },

@@ -136,16 +136,16 @@ Findings
        hangs. Closing the gate on the spine's last key request fails the
        same way at the end of the window.
      - serious
-     - The spine raises each enable at least two cycles before a transfer.
-       A busy flag in the partition holds the slice gate open until the last
-       result has left.
+     - The spine raises each enable at least one cycle before a transfer
+       reaches the port. A busy flag in the partition holds the slice gate
+       open until the last result has left.
      - ``+test=idle`` sends 36 isolated queries, each after 150 idle cycles
        and with its result taken late, and two queries to slices that have
        been idle for more than 2,500 cycles. A lost query stops the run at
        its wait limit. RTL assertions in
        ``wau_gate_control`` (no bank grant or slice transfer unless the
-       enable was high for two cycles) and in ``wau_partition`` (no
-       transfer at a shut gate).
+       enable register is high in its cycle and the two after it) and in
+       ``wau_partition`` (no transfer at a shut gate).
      - both
    * - R3
      - Tile 1's first query is offered in the cycle after tile 0's

@@ -107,9 +107,13 @@ Two orders deadlock the block, and your source must avoid both.
   until tile n's ``query_last`` has been accepted.
 
 ``query_ready`` is also low from ``query_last`` until the swap, while
-CONTROL.ENABLE is 0, and while every slice's query slots or output buffer
-are taken. ``token_ready`` is low while both tiles are full, while a freed
-tile is being cleared, and while a token write loses bank arbitration.
+CONTROL.ENABLE is 0, while every slice's query slots or output buffer are
+taken, and for one cycle when a burst of queries finds the slice gates
+shut. ``token_ready`` is low while both tiles are full, while a freed tile
+is being cleared, while a token write loses bank arbitration, and for one
+cycle when a stream of tokens finds the bank gates shut. The gates shut
+8 cycles after the last bank grant and as soon as no query waits or is
+outstanding in a slice.
 
 
 Results

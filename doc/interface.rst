@@ -480,8 +480,8 @@ The partition relies on the following rules of the spine.
   k+1. A bank access at the port in cycle k needs the bank enable at the
   port in cycles k-1 to k+1, for the port register, the macro and the output
   register. Its read data is at ``bank_read_data`` in cycle k+3.
-* The spine raises each enable at least two cycles before the first
-  transfer that needs it.
+* The spine raises each enable at least one cycle before the first
+  transfer at the port that needs it.
 * ``slice_query_valid`` comes before the first key or last marker of its
   window, and never while the slice holds two queries. Keys and last
   markers belong to the oldest query held.

@@ -505,12 +505,19 @@ clock. Every gate has its test enable tied to ``scan_en``.
 
 The enable of a gate passes the partition's enable port register and the
 gate's latch, so the first gated edge ends the cycle after the enable is at
-the port. The spine raises each enable at least two cycles before the first
-transfer that needs it, and delays the transfer a cycle when the gate is not
-yet open. It holds the bank enable while a request to that partition's banks
-is pending or a grant to them was made in the last 4 cycles, which covers the
-three gated edges of a read. It holds the slice enable while a query of that
-slice is outstanding or a dispatch to it is pending.
+the port. A grant or dispatch reaches the partition port a cycle later, so
+the spine grants a bank or dispatches a query from the first cycle in which
+the enable register is 1. A transfer that finds its gate shut waits one
+cycle while the enable rises.
+
+The bank gates of all four partitions open together. The spine holds every
+bank enable while a request to any bank is pending or a grant was made in
+the last 8 cycles. That covers the three gated edges of a read, and it keeps
+the gates open through a token stream or a window's rows, which visit the
+partitions in turn. The spine holds a slice enable while a query of that
+slice is outstanding or was dispatched in the last cycle, and wakes every
+slice that could take the query waiting at the dispatcher, so a burst of
+queries meets a shut gate only once.
 
 Inside the partition a busy flag is ORed into the slice gate's enable. It is
 set while a query is held, keys are in the pipeline, the normalizer is busy,

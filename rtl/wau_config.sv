@@ -43,12 +43,23 @@ module wau_config
   logic write_known;
   logic read_known;
   logic [31:0] read_value;
+  logic write_ready;
+  logic write_response;
+  logic read_ready;
+  logic read_response;
 
   // Decode word addresses
   assign write_word = axi_awaddr[7:2];
   assign read_word = axi_araddr[7:2];
   assign write_known = write_word[5:2] == 4'd0;
   assign read_known = read_word[5:2] == 4'd0;
+
+  // Hold the handshakes low once the synchronized reset is asserted
+  // The handshake registers are cleared only by the edge after it, which would still sample them.
+  assign axi_awready = write_ready & cfg_rst_n;
+  assign axi_bvalid = write_response & cfg_rst_n;
+  assign axi_arready = read_ready & cfg_rst_n;
+  assign axi_rvalid = read_response & cfg_rst_n;
 
   // Address and data are taken together
   assign axi_wready = axi_awready;
@@ -58,16 +69,16 @@ module wau_config
   // Write channel handshake
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      axi_awready <= 1'b0;
-      axi_bvalid <= 1'b0;
+      write_ready <= 1'b0;
+      write_response <= 1'b0;
       axi_bresp <= RESP_OKAY;
     end else begin
-      axi_awready <= axi_awvalid & axi_wvalid & !axi_awready & !axi_bvalid;
+      write_ready <= axi_awvalid & axi_wvalid & !write_ready & !write_response;
       if (write_transfer) begin
-        axi_bvalid <= 1'b1;
+        write_response <= 1'b1;
         axi_bresp <= write_known ? RESP_OKAY : RESP_SLVERR;
       end else if (axi_bready) begin
-        axi_bvalid <= 1'b0;
+        write_response <= 1'b0;
       end
     end
   end
@@ -102,16 +113,16 @@ module wau_config
   // Read channel handshake
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      axi_arready <= 1'b0;
-      axi_rvalid <= 1'b0;
+      read_ready <= 1'b0;
+      read_response <= 1'b0;
       axi_rresp <= RESP_OKAY;
     end else begin
-      axi_arready <= axi_arvalid & !axi_arready & !axi_rvalid;
+      read_ready <= axi_arvalid & !read_ready & !read_response;
       if (read_transfer) begin
-        axi_rvalid <= 1'b1;
+        read_response <= 1'b1;
         axi_rresp <= read_known ? RESP_OKAY : RESP_SLVERR;
       end else if (axi_rready) begin
-        axi_rvalid <= 1'b0;
+        read_response <= 1'b0;
       end
     end
   end

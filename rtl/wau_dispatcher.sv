@@ -116,10 +116,12 @@ module wau_dispatcher (
     end
   end
 
-  // Dispatch when the chosen slice is clocked, wake it otherwise
+  // Dispatch when the chosen slice is clocked
+  // Every slice that could take the waiting query is held awake, so that a burst of queries finds a shut gate
+  // at most once.
   assign query_head = head_valid & head_present;
   assign dispatch = query_head & ((choice & slice_open) != 4'b0);
-  assign slice_wake = query_head ? (choice & ~slice_open) : 4'b0;
+  assign slice_wake = query_head ? candidate : 4'b0;
   assign pop = dispatch | (head_valid & !head_present);
 
   // Hand the window to the generator

@@ -42,6 +42,7 @@ module wau_drain
   logic [3:0] result_source;
   logic output_free;
   logic take;
+  logic result_held;
 
   // Register the partition ports
   always_ff @(posedge clk) begin
@@ -122,7 +123,7 @@ module wau_drain
   assign grant_twice = {rotated_grant, rotated_grant};
   assign grant = grant_twice[3'd3 - 3'(last_served) +: 4];
 
-  assign output_free = !result_valid | result_ready;
+  assign output_free = !result_held | result_ready;
   assign take = output_free & (|occupied);
   assign pop = grant & {4{output_free}};
 
@@ -134,12 +135,12 @@ module wau_drain
   // The empty flag is reset with the valid bit because it is a control output.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_valid <= 1'b0;
+      result_held <= 1'b0;
       result_empty <= 1'b0;
       last_served <= 2'd3;
     end else begin
       if (output_free) begin
-        result_valid <= |occupied;
+        result_held <= |occupied;
       end
       if (take) begin
         result_empty <= taken[0];
@@ -147,6 +148,10 @@ module wau_drain
       end
     end
   end
+
+  // Hold valid low once the synchronized reset is asserted
+  // The valid register is cleared only by the edge after it, which would still sample it.
+  assign result_valid = result_held & rst_n;
 
   always_ff @(posedge clk) begin
     if (take) begin

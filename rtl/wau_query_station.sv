@@ -49,8 +49,9 @@ module wau_query_station (
   logic [7:0]   entry_scale [2];
 
   // Ready comes from registers only
-  // The enable bit is a configuration register on the synchronous control clock.
-  assign query_ready = space & accepting & control_enable;
+  // The enable bit is a configuration register on the synchronous control clock. The synchronized reset holds
+  // ready low from the edge after it is asserted, before the registers clear.
+  assign query_ready = space & accepting & control_enable & rst_n;
   assign accept = query_valid & query_ready;
   assign accept_last = accept & query_last;
 

@@ -46,7 +46,8 @@ module wau_token_station
   logic [7:0]   entry_bank [2];
 
   // Ready comes from registers only
-  assign token_ready = space & accepting;
+  // The synchronized reset holds it low from the edge after it is asserted, before the registers clear.
+  assign token_ready = space & accepting & rst_n;
   assign accept = token_valid & token_ready;
   assign accept_last = accept & token_last;
 

@@ -522,6 +522,7 @@ module wau_top
     .bank_granted       (bank_granted),
     .slice_outstanding  (slice_outstanding),
     .slice_wake         (slice_wake),
+    .slice_dispatch     (dispatch_transfer),
     .slice_transfer     (dispatch_transfer | slice_loading),
     .bank_clock_enable  (bank_clock_enable),
     .slice_clock_enable (slice_clock_enable),

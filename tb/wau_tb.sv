@@ -254,6 +254,39 @@ module wau_tb;
   // Scratch lists
   int position_list[$];
 
+  // Transfer edges, kept while record_edges is 1
+  bit record_edges = 1'b0;
+  longint token_edges[$];
+  longint query_edges[$];
+
+  // Sources keep an item offered across a core reset while this is 1
+  bit hold_across_reset = 1'b0;
+
+  // Core reset entry checks, on in every run
+  // Declared with their values, because the reset runs start from random register values.
+  bit entry_checks = 1'b1;
+  int entry_low_edges = 0;
+  int entry_high_edges = 0;
+  bit entry_closed = 1'b0;
+  int entry_resets = 0;
+  int entry_checked_edges = 0;
+  int entry_recovery[$];
+  bit entry_token_held = 1'b0;
+  bit entry_query_held = 1'b0;
+  token_t entry_token;
+  query_t entry_query;
+  int entry_items_held = 0;
+
+  // Configuration reset entry checks, on in every run
+  bit cfg_entry_checks = 1'b1;
+  longint cfg_edge = 0;
+  int cfg_entry_low_edges = 0;
+  int cfg_entry_high_edges = 0;
+  longint cfg_entry_start = -1;
+  int cfg_entry_checked_edges = 0;
+  bit cfg_write_open = 1'b0;
+  bit cfg_read_open = 1'b0;
+
   // Errors
   function automatic real now_ns();
     return $realtime / 1ns;
@@ -492,7 +525,7 @@ module wau_tb;
       token_present = item.token.present;
       forever begin
         @(posedge clk);
-        if (token_ready || item.epoch != core_epoch)
+        if (token_ready || (item.epoch != core_epoch && !hold_across_reset))
           break;
       end
     end
@@ -540,7 +573,7 @@ module wau_tb;
         @(posedge clk);
         if (query_ready)
           break;
-        if (item.epoch != core_epoch) begin
+        if (item.epoch != core_epoch && !hold_across_reset) begin
           if (item.query.present)
             quarantine_tag(item.query.tag);
           break;
@@ -784,6 +817,10 @@ module wau_tb;
     token_taken = token_valid && token_ready;
     query_taken = query_valid && query_ready;
     result_taken = result_valid && result_ready;
+    if (record_edges && token_taken)
+      token_edges.push_back(cycle);
+    if (record_edges && query_taken)
+      query_edges.push_back(cycle);
     token = '{key: token_key, value: token_value, x: token_x, y: token_y, last: token_last, present: token_present};
     query = '{data: query_data, x: query_x, y: query_y, dilation: query_dilation, tag: query_tag, last: query_last,
               present: query_present};
@@ -845,6 +882,126 @@ module wau_tb;
     read_data_held = cfg_rst_n && axi_rvalid && !axi_rready;
     held_rdata = axi_rdata;
     held_rresp = axi_rresp;
+  end
+
+  // Core reset entry monitor
+  // Counting from the first edge E at which rst_n is sampled low, no token, query or result transfer may take place
+  // from E+2 until token_ready rises after the bitmap clear. An item offered at E+2 must be the first one taken
+  // after the clear, so a source that held it was not answered during the reset.
+  always @(posedge clk) begin : reset_entry_monitor
+    token_t token;
+    query_t query;
+    if (entry_checks) begin
+      token = '{key: token_key, value: token_value, x: token_x, y: token_y, last: token_last, present: token_present};
+      query = '{data: query_data, x: query_x, y: query_y, dilation: query_dilation, tag: query_tag, last: query_last,
+                present: query_present};
+
+      // Count the edges of the reset and of the clear after it
+      if (!rst_n) begin
+        entry_low_edges++;
+        entry_high_edges = 0;
+        if (entry_low_edges == 1)
+          entry_resets++;
+        if (entry_low_edges == 3) begin
+          entry_closed = 1'b1;
+          entry_token_held = token_valid;
+          entry_token = token;
+          entry_query_held = query_valid;
+          entry_query = query;
+          entry_items_held += int'(token_valid) + int'(query_valid);
+        end
+      end else begin
+        entry_low_edges = 0;
+        if (entry_closed)
+          entry_high_edges++;
+      end
+
+      // Check the ports while they must be shut
+      if (entry_closed) begin
+        entry_checked_edges++;
+        if (rst_n && token_ready) begin
+          entry_closed = 1'b0;
+          entry_recovery.push_back(entry_high_edges);
+          if (query_ready || result_valid)
+            fail($sformatf("reset entry: query_ready %b result_valid %b at the edge at which token_ready rose after the reset",
+                           query_ready, result_valid));
+        end else if (token_ready || query_ready || result_valid) begin
+          if (!rst_n)
+            fail($sformatf("reset entry: token_ready %b query_ready %b result_valid %b at E+%0d of core reset %0d (valid: token %b query %b)",
+                           token_ready, query_ready, result_valid, entry_low_edges - 1, entry_resets, token_valid,
+                           query_valid));
+          else
+            fail($sformatf("reset entry: query_ready %b result_valid %b at edge %0d after rst_n rose, before token_ready rose",
+                           query_ready, result_valid, entry_high_edges));
+        end
+        if (entry_closed && entry_high_edges > 64) begin
+          fail("reset entry: token_ready not up 64 clk cycles after rst_n rose");
+          entry_closed = 1'b0;
+        end
+      end
+
+      // Check that the items held through the reset are taken first
+      if (!entry_closed && rst_n) begin
+        if (entry_token_held && token_valid && token_ready) begin
+          entry_token_held = 1'b0;
+          if (token !== entry_token)
+            fail($sformatf("reset entry: token (%0d,%0d) offered at E+2 was not the first taken after the clear, (%0d,%0d) was",
+                           entry_token.x, entry_token.y, token.x, token.y));
+        end
+        if (entry_query_held && query_valid && query_ready) begin
+          entry_query_held = 1'b0;
+          if (query !== entry_query)
+            fail($sformatf("reset entry: query tag %02h offered at E+2 was not the first taken after the reset, tag %02h was",
+                           entry_query.tag, query.tag));
+        end
+      end
+    end
+  end
+
+  // Configuration reset entry monitor
+  // Counting from the first cfg_clk edge C at which cfg_rst_n is sampled low, the five AXI4-Lite handshake outputs
+  // must be 0 from C+2 until the reset ends, and no transfer may take place at the first two edges after it. A
+  // transaction taken before C+2 is dropped, so no response may follow it.
+  always @(posedge cfg_clk) begin : config_entry_monitor
+    cfg_edge++;
+    if (cfg_entry_checks) begin
+      if (!cfg_rst_n) begin
+        cfg_entry_low_edges++;
+        cfg_entry_high_edges = 0;
+        if (cfg_entry_low_edges == 1)
+          cfg_entry_start = cfg_edge;
+        if (cfg_entry_low_edges >= 3) begin
+          cfg_entry_checked_edges++;
+          if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
+            fail($sformatf("configuration reset entry: awready %b wready %b arready %b bvalid %b rvalid %b at C+%0d",
+                           axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, cfg_entry_low_edges - 1));
+        end
+        cfg_write_open = 1'b0;
+        cfg_read_open = 1'b0;
+      end else begin
+        cfg_entry_low_edges = 0;
+        if (cfg_entry_high_edges < 1000000)
+          cfg_entry_high_edges++;
+        if (cfg_entry_high_edges <= 2 && cfg_entry_start >= 0
+            && ((axi_awvalid && axi_awready) || (axi_wvalid && axi_wready) || (axi_arvalid && axi_arready)))
+          fail($sformatf("configuration reset entry: transfer at edge %0d after cfg_rst_n rose (awvalid %b awready %b arvalid %b arready %b)",
+                         cfg_entry_high_edges, axi_awvalid, axi_awready, axi_arvalid, axi_arready));
+
+        // Responses follow only the transactions taken outside the reset
+        if (axi_bvalid && !cfg_write_open)
+          fail("configuration reset entry: write response with no write taken since the reset");
+        if (axi_rvalid && !cfg_read_open)
+          fail("configuration reset entry: read data with no read taken since the reset");
+        if (axi_bvalid && axi_bready)
+          cfg_write_open = 1'b0;
+        if (axi_rvalid && axi_rready)
+          cfg_read_open = 1'b0;
+        if (axi_awvalid && axi_awready)
+          cfg_write_open = 1'b1;
+        if (axi_arvalid && axi_arready)
+          cfg_read_open = 1'b1;
+      end
+    end
   end
 
   // Waiting
@@ -2331,6 +2488,520 @@ module wau_tb;
     wait_quiet(5000, "queries after ENABLE was set again");
   endtask
 
+  // Bank of a column under the bank map
+  function automatic int bank_at(input int x);
+    logic [4:0] column;
+    column = 5'(x);
+    return int'({column[2], column[1] ^ column[4], column[0] ^ column[3]});
+  endfunction
+
+  // Phase offsets within a clk period, none on an edge
+  function automatic int clk_phase(input int index);
+    case (index % 6)
+      0: return 1;
+      1: return period_ps / 6;
+      2: return high_ps - 1;
+      3: return high_ps + 1;
+      4: return 2 * period_ps / 3;
+      default: return period_ps - 1;
+    endcase
+  endfunction
+
+  // Pull rst_n low at a phase after a clk edge, hold it for the minimum length and release it at another phase
+  task automatic core_entry_pulse(input int fall_ps, input int rise_ps);
+    @(posedge clk);
+    #(fall_ps * 1ps);
+    rst_n = 1'b0;
+    core_epoch++;
+    repeat (CORE_RESET_CYCLES)
+      @(posedge clk);
+    #(rise_ps * 1ps);
+    rst_n = 1'b1;
+  endtask
+
+  // Close every token group and query group that is still open, so that the block can run dry
+  task automatic balance_groups();
+    int token_groups;
+    int query_groups;
+    @(negedge clk);
+    #1ps;
+    token_groups = token_group + int'(token_busy && token_last);
+    foreach (token_queue[n])
+      token_groups += int'(token_queue[n].token.last);
+    query_groups = query_group + int'(query_busy && query_last);
+    foreach (query_queue[n])
+      query_groups += int'(query_queue[n].query.last);
+    for (int n = token_groups; n < query_groups; n++)
+      push_token_marker(1'b1);
+    for (int n = query_groups; n < token_groups; n++)
+      push_query_marker(1'b1);
+  endtask
+
+  task automatic wait_result_valid(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!result_valid) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: no result offered after %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  // One core reset in traffic
+  // Tile A at 25% with 96 queries, then two full tiles, all offered back to back with result_ready at 0. The reset
+  // starts at a point that depends on kind: 0 while tile A streams in, 1 at tile A's completion and swap, 2 just
+  // after the first result is offered, 3 with results, queries and tokens held up, 4 while queries and tokens are
+  // being taken and a result waits. Items that the sources hold stay offered across the reset and make up the first
+  // tiles after it.
+  task automatic reset_entry_case(input int index);
+    int kind;
+    int group;
+    int fall_ps;
+    int rise_ps;
+    int waited;
+    string state;
+
+    kind = (index < 10) ? index % 4 : 4;
+    fall_ps = clk_phase(index);
+    rise_ps = clk_phase(index + 3);
+    ready_manual = 1'b0;
+    group = token_group;
+    push_random_tile(25, VECTOR_RANDOM, index % 3 == 0);
+    for (int n = 0; n < 96; n++)
+      push_centred_query(random_below(3), VECTOR_RANDOM, n == 95);
+    push_random_tile(100, VECTOR_RANDOM, 1'b0);
+    push_random_tile(100, VECTOR_RANDOM, 1'b0);
+
+    // Wait for the point of entry
+    case (kind)
+      0: wait_cycles(random_range(2, 40));
+      1: begin
+        wait_token_group(group + 1, 3000);
+        wait_cycles(random_range(0, 4));
+      end
+      2: begin
+        wait_result_valid(3000, "reset entry");
+        wait_cycles(random_range(0, 12));
+      end
+      3: begin
+        wait_result_valid(3000, "reset entry");
+        wait_cycles(random_range(200, 500));
+      end
+      default: begin
+        wait_result_valid(3000, "reset entry");
+        waited = 0;
+        while (!(query_valid && query_ready && token_valid && token_ready) && waited < 2000) begin
+          @(negedge clk);
+          waited++;
+        end
+      end
+    endcase
+    state = $sformatf("token valid %b ready %b, query valid %b ready %b, result valid %b, %0d results outstanding",
+                      token_valid, token_ready, query_valid, query_ready, result_valid, pending_count);
+
+    // Reset, then let the held items through
+    core_entry_pulse(fall_ps, rise_ps);
+    wait_core_ready(200);
+    $display("reset_entry: reset %0d (kind %0d), rst_n fell %0d ps and rose %0d ps after an edge, with %s; token_ready rose %0d edges after rst_n",
+             index, kind, fall_ps, rise_ps, state, entry_recovery.size() > 0 ? entry_recovery[$] : -1);
+    ready_manual = 1'b1;
+    balance_groups();
+    wait_quiet(30000, "traffic after a core reset");
+  endtask
+
+  // Core reset entry in traffic, and from a random power-up state
+  task automatic run_reset_entry();
+    watchdog_limit = 120000;
+    start_core(SCALE_DEFAULT);
+    ready_mode = READY_MANUAL;
+    ready_manual = 1'b1;
+    hold_across_reset = 1'b1;
+    for (int n = 0; n < 12; n++)
+      reset_entry_case(n);
+    $display("reset_entry: %0d core resets with the power-up, %0d edges checked shut, %0d items held across them",
+             entry_resets, entry_checked_edges, entry_items_held);
+  endtask
+
+  // Edge number relative to the reset's first low edge C
+  function automatic string edge_name(input longint number, input longint start);
+    if (number >= start)
+      return $sformatf("C+%0d", number - start);
+    return $sformatf("C-%0d", start - number);
+  endfunction
+
+  // One configuration reset with a SCALE write and a CONTROL read presented lead cfg_clk cycles before it
+  // The requests are first seen at cfg_clk edge V and the reset at C = V + lead, so a negative lead presents them
+  // during the reset. The master holds bready and rready low for 20 cycles and each valid until its transfer.
+  task automatic config_entry_case(input int index, input int lead, input bit write_on, input bit read_on,
+                                   input int fall_ps, input int rise_ps);
+    logic [7:0] new_scale;
+    logic [31:0] read_data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    longint present_edge;
+    longint edge_number;
+    longint write_edge;
+    longint read_edge;
+    longint response_edge;
+    longint data_edge;
+    longint start;
+    int responses;
+    int read_results;
+    bit write_kept;
+    bit read_kept;
+
+    new_scale = 8'(random_range(32, 239));
+    write_edge = -1;
+    read_edge = -1;
+    response_edge = -1;
+    data_edge = -1;
+    responses = 0;
+    read_results = 0;
+    @(posedge cfg_clk);
+    @(negedge clk);
+    fork
+      begin
+        repeat ((lead > 0) ? lead : 0)
+          @(posedge cfg_clk);
+        #(fall_ps * 1ps);
+        cfg_rst_n = 1'b0;
+        cfg_reset_count++;
+        repeat (CFG_RESET_CYCLES)
+          @(posedge cfg_clk);
+        #(rise_ps * 1ps);
+        cfg_rst_n = 1'b1;
+        scale_value = SCALE_DEFAULT;
+        scale_options = '{SCALE_DEFAULT};
+      end
+      begin
+        // Present the requests
+        repeat ((lead < 0) ? -lead : 0)
+          @(posedge cfg_clk);
+        if (lead < 0)
+          @(negedge clk);
+        present_edge = cfg_edge + 1;
+        axi_awaddr = SCALE;
+        axi_wdata = {24'b0, new_scale};
+        axi_wstrb = 4'hF;
+        axi_awvalid = write_on;
+        axi_wvalid = write_on;
+        axi_araddr = CONTROL;
+        axi_arvalid = read_on;
+        axi_bready = 1'b0;
+        axi_rready = 1'b0;
+
+        // Record the transfers
+        for (int n = 0; n < 44; n++) begin
+          @(posedge cfg_clk);
+          edge_number = present_edge + n;
+          if (axi_awvalid && axi_awready && axi_wvalid && axi_wready)
+            write_edge = edge_number;
+          if (axi_arvalid && axi_arready)
+            read_edge = edge_number;
+          if (axi_bvalid && axi_bready) begin
+            responses++;
+            response_edge = edge_number;
+            write_response = axi_bresp;
+          end
+          if (axi_rvalid && axi_rready) begin
+            read_results++;
+            data_edge = edge_number;
+            read_data = axi_rdata;
+            read_response = axi_rresp;
+          end
+          @(negedge clk);
+          if (write_edge >= 0) begin
+            axi_awvalid = 1'b0;
+            axi_wvalid = 1'b0;
+          end
+          if (read_edge >= 0)
+            axi_arvalid = 1'b0;
+          if (n == 20) begin
+            axi_bready = 1'b1;
+            axi_rready = 1'b1;
+          end
+        end
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_arvalid = 1'b0;
+        axi_bready = 1'b0;
+        axi_rready = 1'b0;
+      end
+    join
+
+    // Judge the transactions against C
+    start = cfg_entry_start;
+    if (start - present_edge != lead)
+      fail($sformatf("configuration reset entry: reset seen %0d edges after the requests, meant %0d",
+                     start - present_edge, lead));
+    write_kept = write_on && write_edge >= start + 2;
+    read_kept = read_on && read_edge >= start + 2;
+    $display("config_reset_entry: reset %0d, requests seen at %s, write %s, read %s",
+             index, edge_name(present_edge, start),
+             !write_on ? "not sent" : write_edge < 0 ? "never taken"
+               : {"taken at ", edge_name(write_edge, start),
+                  responses > 0 ? {", response at ", edge_name(response_edge, start)} : ", no response"},
+             !read_on ? "not sent" : read_edge < 0 ? "never taken"
+               : {"taken at ", edge_name(read_edge, start),
+                  read_results > 0 ? {", data at ", edge_name(data_edge, start)} : ", no data"});
+    if (write_on && write_edge < 0)
+      fail("configuration reset entry: write held valid across the reset was never taken");
+    if (read_on && read_edge < 0)
+      fail("configuration reset entry: read held valid across the reset was never taken");
+    if (write_on && write_edge >= 0 && !write_kept && responses != 0)
+      fail($sformatf("configuration reset entry: write taken at %s, before C+2, got a response",
+                     edge_name(write_edge, start)));
+    if (write_kept && (responses != 1 || write_response !== OKAY))
+      fail($sformatf("configuration reset entry: write taken at C+%0d got %0d responses, last %b",
+                     write_edge - start, responses, write_response));
+    if (read_on && read_edge >= 0 && !read_kept && read_results != 0)
+      fail($sformatf("configuration reset entry: read taken at %s, before C+2, returned data",
+                     edge_name(read_edge, start)));
+    if (read_kept && (read_results != 1 || read_response !== OKAY || read_data !== 32'h0))
+      fail($sformatf("configuration reset entry: read of CONTROL taken at C+%0d gave %0d results, last %08h %b",
+                     read_edge - start, read_results, read_data, read_response));
+
+    // Only a write taken after the reset leaves its value
+    expect_register(SCALE, 32'hFFFF_FFFF, write_kept ? {24'b0, new_scale} : {24'b0, SCALE_DEFAULT},
+                    "SCALE after a configuration reset");
+    if (write_kept)
+      set_scale(SCALE_DEFAULT);
+    expect_register(CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL after a configuration reset");
+  endtask
+
+  // Configuration reset entry with AXI4-Lite requests presented 0 to 4 cycles before it, and 1 or 2 cycles after it
+  task automatic run_config_reset_entry();
+    int phases [5];
+    int fall_ps;
+    int index;
+    watchdog_limit = 20000;
+    wait_core_ready(400);
+
+    // Falls within 1415 ps of a cfg_clk edge stay ahead of the next edge for every lead
+    phases = '{1, 350, 700, 1100, 1414};
+    index = 0;
+    for (int round = 0; round < 3; round++)
+      for (int lead = -2; lead < 5; lead++) begin
+        fall_ps = phases[(lead + 2 + 2 * round) % 5];
+        config_entry_case(index, lead, round < 2 || lead % 2 == 0, round < 2 || lead % 2 != 0, fall_ps,
+                          phases[(lead + 3 + 3 * round) % 5] + 471);
+        index++;
+        wait_cycles(random_range(4, 12));
+      end
+    $display("config_reset_entry: %0d configuration resets, %0d cfg_clk edges checked shut", cfg_reset_count - 1,
+             cfg_entry_checked_edges);
+  endtask
+
+  // Offer a listed tile back to back and check that it streams in at one token a cycle
+  // A gate found shut may cost a cycle, which the bound allows for.
+  task automatic token_rate_case(input string order);
+    int count;
+    int group;
+    longint span;
+    longint gap;
+    longint widest;
+    int widest_at;
+
+    count = position_list.size();
+    group = token_group + 1;
+    token_edges.delete();
+    record_edges = 1'b1;
+    push_listed_tile(VECTOR_RANDOM, 1'b0);
+    wait_token_group(group, 5000);
+    record_edges = 1'b0;
+    if (token_edges.size() != count) begin
+      fail($sformatf("gate rates: %s order, %0d token transfers seen for %0d tokens", order, token_edges.size(), count));
+      return;
+    end
+    span = token_edges[$] - token_edges[0];
+    widest = 0;
+    widest_at = 0;
+    for (int n = 1; n < count; n++) begin
+      gap = token_edges[n] - token_edges[n - 1];
+      if (gap > widest) begin
+        widest = gap;
+        widest_at = n;
+      end
+    end
+    $display("gate_rates: %s order, %0d tokens in %0d cycles from the first transfer to the last, widest step %0d cycles before token %0d",
+             order, count, span, widest, widest_at);
+    $display("FIGURE gate_tokens_%s_cycles %0d", order, span);
+    if (span > count + 4)
+      fail($sformatf("gate rates: %s order, %0d tokens took %0d cycles, more than %0d", order, count, span, count + 4));
+  endtask
+
+  // Queries on the tile just written, then the end of its queries, then a long idle
+  task automatic close_rate_tile();
+    wait_cycles(400);
+    for (int n = 0; n < 8; n++)
+      push_anywhere_query(VECTOR_RANDOM, n == 7);
+    wait_quiet(5000, "queries on a rate tile");
+    wait_cycles(400);
+  endtask
+
+  // Transfer rates from an idle block whose gates have shut
+  task automatic run_gate_rates();
+    int lanes;
+    int step;
+    int sizes [5];
+    int blocks [5];
+    int rows [8];
+    int order[$];
+    int block;
+    int size;
+    int sample_size[$];
+    int sample_latency[$];
+    int lowest_one;
+    int highest;
+    int bound;
+    int group;
+    longint span;
+    string listing;
+
+    watchdog_limit = 40000;
+    start_core(SCALE_DEFAULT);
+    read_lanes(lanes);
+    step = (lanes <= 8) ? 2 : 1;
+    ready_mode = READY_MANUAL;
+    ready_manual = 1'b1;
+    query_gap_percent = 0;
+    token_gap_percent = 0;
+    wait_cycles(400);
+
+    // Raster order
+    position_list.delete();
+    for (int n = 0; n < POSITIONS; n++)
+      position_list.push_back(n);
+    token_rate_case("raster");
+    close_rate_tile();
+
+    // Random order
+    pick_positions(POSITIONS);
+    token_rate_case("random");
+    close_rate_tile();
+
+    // Each token in the next partition
+    begin
+      int columns [4][8];
+      int filled [4];
+      filled = '{0, 0, 0, 0};
+      for (int x = 0; x < SIDE; x++) begin
+        columns[bank_at(x) / 2][filled[bank_at(x) / 2]] = x;
+        filled[bank_at(x) / 2]++;
+      end
+      position_list.delete();
+      for (int n = 0; n < POSITIONS / 4; n++)
+        for (int p = 0; p < 4; p++)
+          position_list.push_back((n / 8) * SIDE + columns[p][n % 8]);
+    end
+    token_rate_case("rotating");
+    close_rate_tile();
+
+    // Every token in partition 2, each position twice
+    begin
+      int repeated[$];
+      position_list.delete();
+      for (int n = 0; n < POSITIONS; n++)
+        if (bank_at(n % SIDE) / 2 == 2)
+          position_list.push_back(n);
+      repeated = position_list;
+      shuffle_positions();
+      position_list = {repeated, position_list};
+    end
+    token_rate_case("partition");
+    close_rate_tile();
+
+    // Windows whose k keys are the first k of the key order, one block each
+    sizes = '{1, 8, 16, 31, 64};
+    blocks = '{0, 5, 10, 15, 6};
+    rows = '{0, 4, 1, 5, 2, 6, 3, 7};
+    position_list.delete();
+    foreach (sizes[s])
+      for (int n = 0; n < sizes[s]; n++)
+        position_list.push_back(((blocks[s] / 4) * 8 + rows[n / 8]) * SIDE + (blocks[s] % 4) * 8 + n % 8);
+    shuffle_positions();
+    group = token_group + 1;
+    push_listed_tile(VECTOR_RANDOM, 1'b0);
+    wait_token_group(group, 3000);
+    for (int repeat_count = 0; repeat_count < 3; repeat_count++)
+      foreach (sizes[s])
+        order.push_back(s);
+    for (int n = order.size() - 1; n > 0; n--) begin
+      int other;
+      int swap;
+      other = random_below(n + 1);
+      swap = order[n];
+      order[n] = order[other];
+      order[other] = swap;
+    end
+    foreach (order[n]) begin
+      wait_cycles(random_range(30, 130));
+      block = blocks[order[n]];
+      push_query((block % 4) * 8 + 4, (block / 4) * 8 + 4, 0, random_vector(VECTOR_RANDOM), 1'b0);
+      wait_results(2000, "latency query");
+      sample_size.push_back(sizes[order[n]]);
+      sample_latency.push_back(last_latency);
+    end
+    lowest_one = 1 << 30;
+    foreach (sample_latency[n])
+      if (sample_size[n] == 1 && sample_latency[n] < lowest_one)
+        lowest_one = sample_latency[n];
+    foreach (sizes[s]) begin
+      listing = "";
+      highest = 0;
+      foreach (sample_latency[n])
+        if (sample_size[n] == sizes[s]) begin
+          listing = {listing, $sformatf(" %0d", sample_latency[n])};
+          highest = (sample_latency[n] > highest) ? sample_latency[n] : highest;
+        end
+      bound = lowest_one + (sizes[s] - 1) * step + 4;
+      $display("gate_rates: %0d-key window latency%s cycles, bound %0d", sizes[s], listing, bound);
+      if (highest > bound)
+        fail($sformatf("gate rates: %0d-key window took%s cycles, the fastest one-key window %0d, bound %0d at %0d lanes",
+                       sizes[s], listing, lowest_one, bound, lanes));
+    end
+    $display("FIGURE gate_one_key_latency_cycles %0d", lowest_one);
+    $display("FIGURE gate_64_key_latency_cycles %0d", highest);
+
+    // Full tile, then 12 queries on 64-key windows offered back to back after a long idle, three times
+    pick_positions(POSITIONS);
+    group = token_group + 1;
+    push_listed_tile(VECTOR_RANDOM, 1'b0);
+    wait_token_group(group, 3000);
+    push_query_marker(1'b1);
+    for (int round = 0; round < 3; round++) begin
+      wait_quiet(5000, "queries on the full tile");
+      wait_cycles(random_range(300, 500));
+      query_edges.delete();
+      record_edges = 1'b1;
+      for (int n = 0; n < 12; n++)
+        push_query(random_range(4, 28), random_range(4, 28), 0, random_vector(VECTOR_RANDOM), 1'b0);
+      wait_results(3000, "back-to-back queries");
+      record_edges = 1'b0;
+      if (query_edges.size() != 12) begin
+        fail($sformatf("gate rates: %0d query transfers seen for 12 queries", query_edges.size()));
+        continue;
+      end
+      listing = "";
+      foreach (query_edges[n])
+        listing = {listing, $sformatf(" %0d", query_edges[n] - query_edges[0])};
+      $display("gate_rates: round %0d, 12 queries taken at edges%s after the first", round, listing);
+      span = query_edges[7] - query_edges[0];
+      if (span > 10)
+        fail($sformatf("gate rates: eighth query taken %0d cycles after the first, more than 10 (edges%s)", span,
+                       listing));
+      for (int n = 1; n < 8; n++)
+        if (query_edges[n] - query_edges[n - 1] > 2)
+          fail($sformatf("gate rates: query_ready low for %0d cycles before query %0d of 8 (edges%s)",
+                         query_edges[n] - query_edges[n - 1] - 1, n + 1, listing));
+    end
+    push_query_marker(1'b1);
+    wait_quiet(3000, "gate rates");
+  endtask
+
   function automatic int unsigned name_hash(input string name);
     int unsigned hash;
     hash = 32'd2166136261;
@@ -2431,13 +3102,24 @@ module wau_tb;
       "edges": run_edges();
       "empty": run_empty();
       "tiles": run_tiles();
-      "backpressure": run_backpressure();
-      "reset": run_reset();
+      "backpressure": begin
+        run_backpressure();
+        generator.state = name_hash(test_name) ^ ((seed + 1) * 32'h9E3779B9);
+        run_backpressure();
+      end
+      "reset": begin
+        run_reset();
+        run_reset_entry();
+      end
       "idle": run_idle();
       "normalizer": run_normalizer();
       "scale": run_scale();
-      "registers": run_registers();
+      "registers": begin
+        run_registers();
+        run_config_reset_entry();
+      end
       "queue": run_queue();
+      "gate_rates": run_gate_rates();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
