@@ -60,17 +60,21 @@ across both levels takes from a block's internal hold. A swap that would break t
 plan is written to ``build/LEVEL/eco_changes.tcl`` by a session that has extracted the layout, and applied by a
 second session to the routed database, because extraction drops the router's patches. That session then reads
 the planning session's parasitics (reading a SPEF changes nothing in the database) and buffers what the swaps
-left: for each clock net still over the slew limit, a buffer of the net's driver's kind beside its far registers,
-or half way to them where they lie over 40 um from the driver (the root buffer for a partition's clock pin); a
+left: for each clock net still over the slew limit, its far registers in groups within 15 um of each group's first
+register, and for each group a buffer of the net's driver's kind beside it, or half way to it where it lies over
+40 um from the driver (the root buffer for a partition's clock pin); a
 ``BUFx4`` of the R flavour half way along each net with a pin over 288 ps of slew at the slow corner, 10% under the
 kit's 320 ps since the new wires are only extracted afterwards; and ``BUFx2`` delay buffers of the R flavour ahead
 of each endpoint under the hold margin whose setup has 30 ps to give, or else ahead of the nearest pin on its hold
-path whose setup has, one a round for up to 20 rounds. Output ports are left to their budgets. With every old cell
+path whose setup has, one a round for up to 20 rounds. A register behind a new clock buffer is held to 10 ps more
+hold, because that buffer's net is timed without wires until the layout is extracted again. Output ports are
+left to their budgets. With every old cell
 locked, the new ones are legalized two sites clear of their neighbours, the wires of each net on a new or moved
 cell or on a cell within 2 um of a new one are removed, and global routing runs incrementally. The database is
 then saved unrouted with its list of nets (``5_3_eco_unrouted.odb``), and ``flow/scripts/eco_route.tcl`` routes
 them in a session of its own. Where the router finds a pin without an access point (DRT-1231), that pin's net
-joins the list, every listed net loses its wires again, and a new session routes them, up to nine sessions. A
+and the nets of every cell of the same master in the same column join the list, every listed net loses its
+wires again, and a new session routes them, up to nine sessions. A
 route that ends with any marker stops the stage. Where nothing is left after the swaps, the swapped database is
 saved as it is.
 
@@ -220,8 +224,10 @@ The trees are built from this plan rather than the tool's defaults.
    * - partition clock pins
      - a ``BUFx12f`` at each pin, driven from the leaf net that the tree gave the pin
    * - clock gates
-     - at the top, a gate whose registers are more than 20 ps ahead of the mean register latency gets one root
-       buffer at its clock input for each 18 ps
+     - at the top, a gate whose registers are more than 20 ps after the mean register latency has its clock
+       pin moved to the net above its leaf buffer, up to four levels, while each move brings them earlier;
+       then a gate whose registers are more than 20 ps ahead of the mean gets one root buffer at its clock
+       input for each 18 ps
 
 In the partition the tree starts at the clock pin near the middle of the spine edge and branches behind the
 two root gates. The memories are taken off the clock first, because the tree builder would otherwise give
