@@ -1,10 +1,12 @@
 # Late clock gates of the top
 
-# Move each late gate up the tree
-# A gated group later than the mean register latency by more than the margin has its gate's clock pin taken from
-# its leaf net to the net above that leaf's buffer, one level at a time, while the group stays late and the net
-# above is driven by a tree buffer. In run 41 the gated group of an issuer's slot registers came out 78 ps after
-# the port registers' mean at SS, which no delay of the early groups could reach.
+# Move each late gate of port registers up the tree
+# A gated group that holds a register on a path from or to a port, and is later than the mean register latency by
+# more than the margin, has its gate's clock pin taken from its leaf net to the net above that leaf's buffer, one
+# level at a time, while the group stays late and the net above is driven by a tree buffer. In run 41 a gated
+# group of an issuer's slot registers came out 78 ps after the port registers' mean at SS, which no delay of the
+# early groups could reach. Only such groups move: moving all 77 late groups in a first try of run 43 put the
+# gates' enables 562 ps short of setup and left a scan path 48 ps short of hold after repair.
 proc gate_group_pins { gate } {
   set pins {}
   foreach leaf [clock_leaves [[$gate findITerm GCLK] getNet]] {
@@ -18,6 +20,30 @@ proc gate_group_pins { gate } {
   return $pins
 }
 
+# Collect the registers on port paths
+# The clocks, the scan enable, which functional mode holds at 0, and the reset inputs, which pass synchronizers,
+# are left out.
+set port_registers [dict create]
+set data_inputs {}
+foreach port [all_inputs] {
+  if { [lsearch -exact {clk cfg_clk scan_en rst_n cfg_rst_n} [get_full_name $port]] < 0 } {
+    lappend data_inputs $port
+  }
+}
+foreach path_end [find_timing_paths -path_delay max -from $data_inputs -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  foreach cell [get_cells -quiet -of_objects [$path_end pin]] {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+foreach path_end [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 1000000 \
+    -endpoint_path_count 1000000 -unique_paths_to_endpoint] {
+  foreach cell [get_cells -quiet -of_objects [lindex [[$path_end path] pins] 0]] {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+puts "Late clock gates: [dict size $port_registers] registers on port paths"
+
 estimate_parasitics -placement
 set late_target [mean_latency [register_clock_pins clk]]
 set late_moves 0
@@ -26,7 +52,14 @@ foreach gate [$block getInsts] {
     continue
   }
   set pins [gate_group_pins $gate]
-  if { ![llength $pins] } {
+  set on_port_path 0
+  foreach pin $pins {
+    if { [dict exists $port_registers [get_full_name [$pin instance]]] } {
+      set on_port_path 1
+      break
+    }
+  }
+  if { !$on_port_path } {
     continue
   }
   set latency [mean_latency $pins]
