@@ -117,10 +117,11 @@ Findings
        length of 8 cycles counts the synchronizer, the port registers, the
        gate latch and two gated edges.
      - ``+test=reset`` and ``+test=idle`` start from random register values
-       (``+verilator+rand+reset+2``) and reset at the minimum lengths. The
-       bench fails if a ready or ``result_valid`` is high during the reset
-       and the bitmap clear, or if any result arrives that it does not
-       expect. ``+test=idle`` also resets with every gate shut and offers a
+       (``+verilator+rand+reset+2``) and reset at the minimum lengths. In
+       every run the bench fails if ``token_ready``, ``query_ready`` or
+       ``result_valid`` is high at any edge from the third edge of a reset
+       to the end of the bitmap clear, or if any result arrives that it
+       does not expect. ``+test=idle`` also resets with every gate shut and offers a
        query in the first allowed cycle. ``gatesim`` repeats every run from
        three random starts and from all ones. The partition unit bench
        resets from the power-up state with both gates shut and checks the
