@@ -121,12 +121,21 @@ set clock_left [llength $clock_misses]
 # Paths under a margin, as lists of their data cells' names
 # Path objects do not outlive a change of timing, so only names are kept. The command takes the SDC's unit (ps);
 # a path's slack comes in seconds.
+# A setup path that ends at a clock gate's enable also lists the gate, whose setup time falls with a faster flavour
+# (ICGx1 at SS: about 57 ps R, 41 ps L). In run 44 such a path from a port, all SL already, missed by 7 ps at
+# global route.
 proc missing_paths { kind scene margin } {
   set paths {}
   foreach path_end [find_timing_paths -path_delay $kind -scenes $scene -group_path_count 100 \
       -slack_max $margin] {
     if { [ps [$path_end slack]] < $margin } {
-      lappend paths [data_cells $path_end]
+      set cells [data_cells $path_end]
+      set end [$path_end pin]
+      if { $kind == "max" && [string match */ENA [get_full_name $end]] \
+          && [string match ICG* [get_property [$end instance] ref_name]] } {
+        lappend cells [get_full_name [$end instance]]
+      }
+      lappend paths $cells
     }
   }
   return $paths
