@@ -143,7 +143,9 @@ Findings
      - ``+test=idle`` sends 36 isolated queries, each after 150 idle cycles
        and with its result taken late, and two queries to slices that have
        been idle for more than 2,500 cycles. A lost query stops the run at
-       its wait limit. RTL assertions in
+       its wait limit. It then sends eight of those windows again while a
+       token stream holds the bank gates open, and fails unless each takes
+       exactly one cycle less than with the gates shut. RTL assertions in
        ``wau_gate_control`` (no bank grant or slice transfer unless the
        enable register is high in its cycle and the two after it) and in
        ``wau_partition`` (no transfer at a shut gate).

@@ -1798,6 +1798,49 @@ module wau_tb;
     ready_manual = 1'b0;
   endtask
 
+  // Send one query to idle slices while a token stream into another bank holds every bank gate open
+  // The stream starts 16 transfers ahead of the query and must still be running when the result is offered, so
+  // a grant falls in every cycle of the query's life. It writes the next tile in a bank that the window does not
+  // read, so it never meets the window's read at an arbiter.
+  task automatic streamed_query(input int x, input int y, input int stream_bank);
+    int columns[$];
+    int start;
+    int waited;
+
+    // Pick the stream's columns
+    for (int column = 0; column < SIDE; column++)
+      if (bank_at(column) == stream_bank)
+        columns.push_back(column);
+    wait_cycles(150);
+
+    // Start the stream, then send the query
+    start = tokens_accepted;
+    for (int n = 0; n < 96; n++)
+      push_token(columns[random_below(columns.size())], random_below(SIDE), random_vector(VECTOR_RANDOM),
+                 random_vector(VECTOR_RANDOM), 1'b0);
+    waited = 0;
+    while (tokens_accepted < start + 16) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("token stream into bank %0d: %0d of 16 tokens taken in %0d cycles", stream_bank,
+                       tokens_accepted - start, waited));
+        break;
+      end
+    end
+    push_query(x, y, 0, random_vector(VECTOR_RANDOM), 1'b0);
+
+    // Take the result late, with the stream still running when it is offered
+    wait_result_valid(500, "streamed query");
+    if (token_queue.size() == 0)
+      fail($sformatf("token stream into bank %0d ended before the streamed query's result", stream_bank));
+    wait_cycles(random_range(20, 80));
+    ready_manual = 1'b1;
+    wait_results(200, "streamed query");
+    ready_manual = 1'b0;
+    wait_quiet(500, "token stream");
+  endtask
+
   // Hold four empty windows' results at the port while the next queries arrive
   // A slice stays clocked while it holds a result reservation, so the queries that follow are dispatched one a
   // cycle, without the gate wake-up that the issue model leaves out. The caller raises result_ready once its
@@ -1932,8 +1975,8 @@ module wau_tb;
     wait_quiet(2000, "window start interval");
   endtask
 
-  // R1, R2: isolated queries to idle slices, result_ready late each time, a query after a long idle and a
-  // query in the first cycle after a core reset
+  // R1, R2: isolated queries to idle slices, result_ready late each time, the same windows with the bank gates
+  // held open, a query after a long idle and a query in the first cycle after a core reset
   // Only end-to-end latency is visible here. The RTL's own assertions check the 8-cycle bank read bound. The
   // read path takes exactly six cycles for near and far banks alike, and the isolated windows below come in two
   // shapes (four or five bitmap words, any key in the second). Within a shape every one-key query must therefore
@@ -1945,6 +1988,7 @@ module wau_tb;
     int latency_high;
     int empty_low;
     int empty_high;
+    int shut_latency;
     int block;
     int x;
     int y;
@@ -2011,6 +2055,25 @@ module wau_tb;
       fail($sformatf("isolated one-key latency differs by %0d cycles between banks", latency_high - latency_low));
     if (empty_high != empty_low)
       fail($sformatf("isolated empty-window latency differs by %0d cycles", empty_high - empty_low));
+
+    // The same one-key windows with every bank gate held open
+    // Each isolated query above came 150 cycles after the block went idle, far beyond the 8 cycles that a grant
+    // holds the bank gates, so its read found them shut and waited one cycle while the enable rose. With a
+    // token stream holding the gates open, the read is granted at once and the window takes one cycle less.
+    shut_latency = latency_low;
+    latency_low = 1 << 30;
+    latency_high = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      block = bank_block[bank];
+      streamed_query((block % 4) * 8 + 4, (block / 4) * 8 + 4, (bank + 4) % 8);
+      latency_low = (last_latency < latency_low) ? last_latency : latency_low;
+      latency_high = (last_latency > latency_high) ? last_latency : latency_high;
+    end
+    $display("idle: one-key latency %0d to %0d cycles with the bank gates held open, %0d with them shut",
+             latency_low, latency_high, shut_latency);
+    if (latency_low != shut_latency - 1 || latency_high != shut_latency - 1)
+      fail($sformatf("one-key latency %0d to %0d cycles with the bank gates held open, expected %0d, one less than with them shut after an idle",
+                     latency_low, latency_high, shut_latency - 1));
 
     // Isolated windows one row lower, which also cover the first row of the next block row
     // Each spans five bitmap words with its one key in the second. The last block row is left out, because
@@ -2148,9 +2211,9 @@ module wau_tb;
     int kind;
     logic [127:0] crafted_query;
     logic [127:0] key;
-    longint window_weights [8][$];
-    int window_fraction [8][16];
-    logic [127:0] window_values [8][16];
+    longint window_weights [16][$];
+    int window_fraction [16][16];
+    logic [127:0] window_values [16][16];
     logic [7:0] channel_values[$];
     longint worst_margin;
     bit found;
@@ -2210,46 +2273,50 @@ module wau_tb;
     // Windows whose channels round just below or just above a step
     // Every key of a window scores at exponent 2, since the query is 32 in channel 0 and 0 elsewhere, the key is
     // 32 + f in channel 0 and SCALE is 0x80. The fractions f give the weights, and the values are then chosen per
-    // channel. Four copies of a window are sent together to an idle block, which spreads them over the slices.
+    // channel. Each channel rounds from below in every other window and from above in the rest. Two tiles hold 16
+    // windows each, one in every 8 by 8 block, and the four copies of a window are sent together to an idle block,
+    // which spreads them over the slices.
     set_scale(8'h80);
     crafted_query = '0;
     crafted_query[7:0] = 8'd32;
     worst_margin = 0;
-    for (int w = 0; w < 8; w++) begin
-      window_weights[w].delete();
-      for (int k = 0; k < 16; k++) begin
-        window_fraction[w][k] = (k < 2) ? k : random_below(16);
-        window_weights[w].push_back(exp2_fraction(window_fraction[w][k]));
-      end
-      for (int c = 0; c < CHANNELS; c++) begin
-        found = 1'b0;
-        for (longint margin = 16; margin <= 4096 && !found; margin *= 2) begin
-          found = near_step_values(window_weights[w], (c / 2) % 2 == 0, margin, channel_values);
-          if (found && margin > worst_margin)
-            worst_margin = margin;
+    for (int round = 0; round < 2; round++) begin
+      for (int w = 0; w < 16; w++) begin
+        window_weights[w].delete();
+        for (int k = 0; k < 16; k++) begin
+          window_fraction[w][k] = (k < 2) ? k : random_below(16);
+          window_weights[w].push_back(exp2_fraction(window_fraction[w][k]));
         end
-        for (int k = 0; k < 16; k++)
-          window_values[w][k][8*c +: 8] = found ? channel_values[k] : 8'(random_word());
-      end
+        for (int c = 0; c < CHANNELS; c++) begin
+          found = 1'b0;
+          for (longint margin = 16; margin <= 4096 && !found; margin *= 2) begin
+            found = near_step_values(window_weights[w], (c / 2 + w) % 2 == 0, margin, channel_values);
+            if (found && margin > worst_margin)
+              worst_margin = margin;
+          end
+          for (int k = 0; k < 16; k++)
+            window_values[w][k][8*c +: 8] = found ? channel_values[k] : 8'(random_word());
+        end
 
-      // Place the keys in block w
-      position_list.delete();
-      for (int n = 0; n < 64; n++)
-        position_list.push_back(n);
-      shuffle_positions();
-      for (int k = 0; k < 16; k++) begin
-        position = ((w / 4) * 8 + position_list[k] / 8) * SIDE + (w % 4) * 8 + position_list[k] % 8;
-        key = random_vector(VECTOR_RANDOM);
-        key[7:0] = 8'(32 + window_fraction[w][k]);
-        push_token(position % SIDE, position / SIDE, key, window_values[w][k], w == 7 && k == 15);
+        // Place the keys in block w
+        position_list.delete();
+        for (int n = 0; n < 64; n++)
+          position_list.push_back(n);
+        shuffle_positions();
+        for (int k = 0; k < 16; k++) begin
+          position = ((w / 4) * 8 + position_list[k] / 8) * SIDE + (w % 4) * 8 + position_list[k] % 8;
+          key = random_vector(VECTOR_RANDOM);
+          key[7:0] = 8'(32 + window_fraction[w][k]);
+          push_token(position % SIDE, position / SIDE, key, window_values[w][k], w == 15 && k == 15);
+        end
+      end
+      for (int w = 0; w < 16; w++) begin
+        for (int copy = 0; copy < 4; copy++)
+          push_query((w % 4) * 8 + 4, (w / 4) * 8 + 4, 0, crafted_query, w == 15 && copy == 3);
+        wait_results(2000, "windows near a rounding step");
       end
     end
-    $display("normalizer: 8 windows with every channel within %0d units of a rounding step", worst_margin);
-    for (int w = 0; w < 8; w++) begin
-      for (int copy = 0; copy < 4; copy++)
-        push_query((w % 4) * 8 + 4, (w / 4) * 8 + 4, 0, crafted_query, w == 7 && copy == 3);
-      wait_results(2000, "windows near a rounding step");
-    end
+    $display("normalizer: 32 windows with every channel within %0d units of a rounding step", worst_margin);
     wait_quiet(5000, "normalizer");
 
     // Windows at both ends of the scaled score's range
