@@ -249,12 +249,14 @@ OWN_CHECKS := \
   "idle_power python3 scripts/idle_power.py"
 SIGNOFF_CORES ?= 12
 OWN_JOBS ?= 4
+# A level left out of SIGNOFF_LEVELS keeps its last sign-off run, whose log the summary reads.
+SIGNOFF_LEVELS ?= $(LEVELS)
 
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(PARTITION_VIEWS)
 	@mkdir -p $(BUILD)/measure/signoff
 	@rm -f $(BUILD)/measure/signoff/*.status
-	@for level in $(LEVELS); do \
+	@for level in $(SIGNOFF_LEVELS); do \
 	  log=$(BUILD)/measure/signoff/$$level.log; \
 	  echo "signoff: signoff run signoff/$$level.toml --record -j $(SIGNOFF_CORES), log $$log"; \
 	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_CORES) > $$log 2>&1; \
