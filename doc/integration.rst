@@ -513,11 +513,17 @@ whose power comes only from abstract models.
      - ``scripts/measure_latency.py`` at commit 61689bc
    * - isolated query latency, one-key window, from the ``clk`` edge that
        takes the query to the first edge at which ``result_valid`` is 1
-     - 51 cycles (48.1 ns)
-     - bench ``+test=idle`` in the sign-off of top run 32
+     - 49 cycles (46.2 ns)
+     - bench ``+test=idle`` in the sign-off of partition run 42
+   * - isolated query latency, 64-key window
+     - 109 cycles (102.8 ns)
+     - bench ``+test=gate_rates`` at commit 6b2fe30
+   * - a tile of 1,024 tokens offered every cycle, any order
+     - 1,024 cycles from the first transfer to the last
+     - bench ``+test=gate_rates`` at commit 6b2fe30
    * - sustained rate on the workload (40% occupancy, mixed dilation)
-     - 3.115 keys per cycle, 77.9% of the peak of 4
-     - bench ``+test=workload`` in the sign-off of top run 32
+     - 3.124 keys per cycle, 78.1% of the peak of 4
+     - bench ``+test=workload`` in the sign-off of partition run 42
    * - standard-cell power at full load
      - 110.346 mW
      - ``scripts/idle_power.py`` on the final netlists of runs 31 and 32
@@ -530,7 +536,8 @@ whose power comes only from abstract models.
 
 The read latency is the RTL's fixed pipeline, the same for every bank, and
 the RTL's assertions on it held in all 12,883 cycles of the workload run. The
-RTL is unchanged since its freeze at commit 8e141ea. The isolated query
+RTL last changed at commit 6b2fe30, with the reset entry and clock gate
+repairs. The isolated query
 latency is the same for a window in any bank. The figures in time hold only as
 far as both levels close timing at 943 ps, where every path through a memory
 is an estimate, because the memories have only a typical timing view. Timing, slew and drop figures with their runs are in the

@@ -834,8 +834,8 @@ The limits that the sign-off command checks stand in
    * - sustained rate
      - at least 75% of peak (3.0 keys per cycle at 16 lanes) at 40%
        occupancy, mixed dilation
-     - 3.115 keys per cycle (77.9%) in the bench's ``+test=workload``, in
-       the whole sign-off of top run 32
+     - 3.124 keys per cycle (78.1%) in the bench's ``+test=workload``, in
+       the sign-off of partition run 42
    * - idle standard-cell power
      - at most 15% of full load
      - 8.2% on the final netlists of runs 31 and 32 with typical

@@ -1,24 +1,24 @@
 name,figure,value
-wau_partition,bench_busy_end_ns,9979.3
-wau_partition,bench_busy_start_ns,636.997
-wau_partition,bench_cycles,12893
-wau_partition,bench_idle_end_ns,12158.1
-wau_partition,bench_idle_start_ns,10177.8
-wau_partition,bench_isolated_latency_cycles,51
-wau_partition,bench_keys_per_cycle,3.115
+wau_partition,bench_busy_end_ns,9828.42
+wau_partition,bench_busy_start_ns,454.998
+wau_partition,bench_cycles,12729
+wau_partition,bench_idle_end_ns,12003.4
+wau_partition,bench_idle_start_ns,10023.1
+wau_partition,bench_isolated_latency_cycles,49
+wau_partition,bench_keys_per_cycle,3.124
 wau_partition,bench_peak_keys_per_cycle,4
-wau_partition,cell_area_um2,5300.54
+wau_partition,cell_area_um2,5302.59
 wau_partition,core_area_um2,21680
 wau_partition,die_area_um2,22008.7
 wau_partition,excepted_endpoints,0
 wau_partition,exceptions,2
-wau_partition,hold_slack_ns,0.005527
+wau_partition,hold_slack_ns,0.00623
 wau_partition,period_ns,0.943
-wau_partition,power_mw,29.6013
-wau_partition,setup_slack_ns,0.003152
+wau_partition,power_mw,30.1968
+wau_partition,setup_slack_ns,0.00618
 wau_partition,synth_cells,35089
 wau_partition,timed_endpoints,18818
-wau_partition,wire_length_um,307593
+wau_partition,wire_length_um,308968
 wau_top,bench_busy_end_ns,9979.3
 wau_top,bench_busy_start_ns,636.997
 wau_top,bench_cycles,12893

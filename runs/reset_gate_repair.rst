@@ -1,0 +1,141 @@
+Reset entry and gate wake-up: runs 42 to 44
+===========================================
+
+Runs 42 (partition) and 44 (top) are both levels built by ``make`` on 12 threads from the RTL that holds the
+ready and valid ports low from the third edge of a reset and that lets the clock gates open without slowing a
+stream of transfers. Run 43 was a first try of the top that was stopped at global route. The build folder
+started empty, so nothing was carried over from runs 40 and 41.
+
+The RTL change
+--------------
+
+Every register of the core takes the reset from the two-flop synchronizer, so the registers behind
+``token_ready``, ``query_ready`` and ``result_valid`` were cleared by the third edge of a reset itself, and that
+edge still sampled them at 1. The configuration slave had the same fault on ``axi_awready``, ``axi_wready``,
+``axi_arready``, ``axi_bvalid`` and ``axi_rvalid``. Each of these outputs is now gated with its synchronized
+reset, which is itself a register, so ready stays a function of registers.
+
+The clock gates cost a stream two cycles at every gate that it found shut. A bank grant waited for the enable
+register to have been 1 for two cycles, although the partition needs it only from the grant's cycle. A bank
+gate opened only for the partition of the head token and closed 8 cycles after its last grant, so a stream that
+visits the four partitions in turn, such as tokens in raster order or the rows of a window, met a shut gate on
+most visits. The dispatcher woke only the slice that it chose and chose an idle slice with a shut gate over a
+running one. A grant or dispatch now comes in the first cycle in which the enable register is 1, the bank gates
+of all partitions open together while any bank is in use, and every slice that could take the waiting query is
+held awake.
+
+The bench found each fault before the change and none after it (``+test=reset``, ``+test=registers`` and
+``+test=gate_rates``, 16 lanes):
+
+=======================================  =============================  =====================
+Case                                     RTL of 55351ac                 Repaired RTL
+=======================================  =============================  =====================
+ready or valid at 1 at the third edge    fails                          passes (27 resets)
+AXI4-Lite handshake at the third edge    fails                          passes (21 resets)
+1,024 tokens in raster order             2,045 cycles                   1,024 cycles
+1,024 tokens in random order             1,423 cycles                   1,024 cycles
+1,024 tokens, next partition each time   3,067 cycles                   1,024 cycles
+one-key window, isolated                 51 cycles                      49 cycles
+64-key window, isolated                  173 cycles                     109 cycles
+eighth query of a burst after idle       edge 15 after the first        edge 8
+workload rate                            3.115 keys per cycle           3.124 keys per cycle
+=======================================  =============================  =====================
+
+At 8 lanes (a copy of the package with ``LANES`` at 8, outside the repository) ``+test=gate_rates`` passes with
+51 cycles for one key and 174 for 64, against 53 and 207 before, and the workload runs at 1.890 keys per cycle.
+The idle run fails there, before and after the change alike: its window start interval check expects 19 cycles
+between two results of one slice and sees 22. The bench runs only at 16 lanes in CI and sign-off.
+
+The sign-off's mutant draw on the repaired RTL left survivors 24 (the bank gates never shut once the hold count
+is 0) and 29 (a carry of the normalizer's multiplier). The idle run now repeats eight isolated windows while a
+token stream holds the bank gates open and expects exactly one cycle less, and the normalizer run rounds 32
+windows from below and above a step in place of 8. Both are caught since. Survivors 2 (the normalizer's
+``multiplying`` flag, which only feeds a busy term that the spine's enable already covers) and 11 (a tag
+register bit that flips on every idle edge and is right whenever ``result_valid`` is 1) show at no port.
+
+The flow
+--------
+
+Four changes went into the flow for this layout, each from a miss of runs 40 and 41.
+
+* The partition synthesizes only the files of its design description, so a change in the spine's RTL leaves
+  its stamps alone.
+* At the top, a gated group that holds registers on port paths and comes out more than 20 ps after the mean
+  register latency has its gate's clock pin moved up the tree, a level at a time (``flow/wau_top/cts_late_gates.tcl``).
+  Run 41's port skew of 78.5 ps came from such a group.
+* The ECO gives each clock buffer one group of registers within 15 um, holds the registers behind a new clock
+  buffer to 10 ps more hold, takes in every cell of the same master and column when the router stops at a pin
+  without access point, and may swap a clock gate to a faster flavour when a setup path ends at its enable.
+  Run 41's clock slew of 80.0 ps and its hold miss of 2.9 ps both came from one clock buffer that served
+  11 pins spread over five arbiters and the drain.
+
+The last ECO rule came after the partition's ECO had run. The partition's ECO was therefore run again with it
+in a clone of the build (``make NUM_CORES=12 wau_partition-abstract``), and its database came out byte for
+byte the same as run 42's, so the partition's later stages and views stand. The top's ECO of run 44 planned no
+swap of a clock gate, so that rule has not acted on a layout yet.
+
+Partition, run 42
+-----------------
+
+==================  ========  ========  =============  ========  =================  ===============
+Stage               WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  Router violations  Cell area (um2)
+==================  ========  ========  =============  ========  =================  ===============
+global placement    -58.3     -246.8    -9.2           -         -                  12063 (56%)
+detailed placement  1.5       0.0       -8.8           -         -                  12063 (56%)
+clock tree          12.5      0.0       9.1            -         -                  12433 (57%)
+global route        10.1      0.0       10.2           0         -                  12444 (57%)
+detailed route      5.5       0.0       -5.0           -         0                  12444 (57%)
+timing ECO          6.2       0.0       6.2            -         -                  12444 (57%)
+==================  ========  ========  =============  ========  =================  ===============
+
+Up to the clock tree the partition repeats run 40 figure for figure, since its netlist and flow did not
+change. The ECO swapped 39 cells and added one clock buffer for the 8 normalizer registers over the clock slew
+aim and five slew buffers. Its 542 nets routed to 0 markers in the second of two sessions; the first stopped
+at ``u_slice/u_accumulator/channel_sum[0][155]``'s SI pin, the same pin as in run 40.
+
+Its sign-off (``signoff run signoff/wau_partition.toml --record -j 3`` at commit f333530, excerpt in
+``runs/signoff_wau_partition_run42.txt``) says::
+
+    SIGNOFF PASS wau_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the lock compared, setup +6.18 ps at SS, hold +6.23 ps at FF (+7.15 ps at SS, +11.24 ps at TT; an
+estimate where a path meets a memory), shift setup +4.64 ns, clock slew 39.4 ps at typical, port skew 34.4 ps
+at SS, IR drop 0.36% (an estimate), die area 22,009 um2 and power 30.2 mW.
+
+Top, run 43
+-----------
+
+The first try of the top moved every late gated group, 77 of them, up to four levels each. The tree step's
+repair then started at -562 ps of setup at the gates' enables, which have less time the earlier their gate is
+clocked, and ended at -9.2 ps. Hold started at -122.8 ps on scan paths out of the moved groups and ended at
+-50.3 ps, the worst on ``u_window_generator.remaining[2][11]``'s SI pin. The run was stopped in global routing, and the
+late-gate step was narrowed to groups with registers on port paths.
+
+Top, run 44
+-----------
+
+The top was placed again from its floorplan on run 42's views, with the late-gate step moving only groups with
+registers on port paths: 1,090 such registers were found, and one gate of 3 of them moved a level. Its flow
+figures so far (``scripts/stage_table.py wau_top``):
+
+==================  ========  ========  =============  ========  =================  ===============
+Stage               WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  Router violations  Cell area (um2)
+==================  ========  ========  =============  ========  =================  ===============
+global placement    -91.2     -721.4    -61.0          -         -                  93346 (77%)
+detailed placement  7.8       0.0       -61.0          -         -                  93346 (77%)
+clock tree          -10.4     -34.2     -34.4          -         -                  93996 (78%)
+global route        -7.1      -7.1      9.9            0         -                  94061 (78%)
+detailed route      16.3      0.0       -23.4          -         0                  94061 (78%)
+==================  ========  ========  =============  ========  =================  ===============
+
+The tree step's repair ended at -10.4 ps of setup at a clock gate's enable (the gate of the query station's
+entries, whose enable comes from ``query_valid``) and at -34.4 ps of hold on scan paths between gated groups
+that the tree left up to 108 ps apart at FF. Global routing reached -7.1 ps and +9.9 ps with no overflow, and the
+extracted detailed route +16.3 ps of setup and -23.4 ps of hold, the worst on ``scan_in[7]`` into
+``g_issuer[0].u_issuer.queue_bits[3][8]``, a chain head clocked 112 ps after the input's reference at FF.
+
+The ECO planned 92 swaps (hold from -23.45 ps to -20.30 ps, 7 clock pins still over 59.5 ps at typical), then
+added 6 clock buffers, each for 1 or 2 registers, and 9 hold buffers in three rounds. Its 519 nets stopped
+twice on a pin without an access point (``u_crossbar.delay_key[0][8]``'s SE pin, then
+``u_drain.input_data[138]``'s SI pin), each time with the nets of that master's column taken in, and a third
+session was routing when this record was written.

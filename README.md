@@ -11,16 +11,12 @@ crossbar, result drain and the AXI4-Lite registers).
 
 ![The top after detailed routing and its timing ECO (run 41)](runs/wau_top_routed.png)
 
-**Status: not signed off.** One `make signoff` at commit 127814f, on both levels built from a clean clone
-by the committed flow (runs 40 and 41), gives SIGNOFF PASS for the partition and SIGNOFF FAIL for the top,
-which misses three items: hold at FF by 2.9 ps on one scan path, clock slew at typical (80.0 ps on 5 pins
-against 60 ps) and port skew (78.5 ps at SS against 47.15 ps). The first two come from one clock buffer that
-the timing ECO added, the third from a late gated group of the tree. Each stands in `signoff/pending` with its
-figure and cause, beside the two cell-count rows. Earlier runs 31 and 32 passed whole sign-off runs, but on
-databases carried between runs and with an older flow, so they do not sign the design off. The top's
-`levels` check also failed in that run, because `make signoff` ran both levels side by side and the top found
-no finished partition run; the Makefile runs them in turn again. Release 1.0 is not named yet: the hand-off
-views of runs 40 and 41 build (`make handoff`), but the top is not signed off.
+**Status: not signed off.** The RTL changed at commit 6b2fe30: the ready and valid ports now drop from the third
+edge of a reset, and a clock gate that a stream of transfers finds shut costs it one cycle at most. Both levels
+were laid out again from an empty build folder. The partition (run 42) gives SIGNOFF PASS with the lock
+compared. The top's layout (run 44) is in its timing ECO, and its sign-off, the flat timing and the idle power
+of the new layout have not run yet, so the top's rows below still show runs 40 and 41, on the RTL before the
+change. Release 1.0 is not named.
 
 ## Targets
 
