@@ -48,21 +48,25 @@ Figures that rest on the memories' typical-only or abstract models are estimates
 
 ## What is open
 
-* The top's three sign-off misses above (`signoff/pending`): the ECO's clock buffer `eco_clock_buffer_0` drives 11
-  clock pins spread over five bank arbiters and the drain, and was judged before its net was routed, so it
-  raised their slew from 63.1 to 80.0 ps and moved one register's clock late enough to break a scan path's
-  hold by 2.9 ps. Port skew comes from a gated group of issuer registers that the tree leaves 78 ps late; the
-  gate balancing only delays early groups. `runs/clean_run.rst` gives the next steps.
+* The top of the repaired RTL (run 44) is not signed off yet: its timing ECO was still routing, in its fifth session, when this README was written, so the top rows of the targets table show runs 40 and 41, on the RTL before the repairs, with their misses (hold -2.9 ps at FF, clock slew 80.0 ps, port skew 78.5 ps).
 * The cell counts of both levels are above the first estimates (26,000 and 17,000), after three attempts each.
   `LANES` stays at 16, because 8 lanes would halve the peak rate for a partition still 13% over the estimate.
-* Mutant survivors that no check at the ports can see: the normalizer's `multiplying` flag and the bank gate
-  enable (power and the busy flag only), and a tag register bit whose inverted output is right whenever
-  `result_valid` is high (top draw), and in the partition draw two busy-flag terms and the credit term of the
-  slice gate's enable (`runs/mutants.rst`). The credit term is also a row of the design review with no test
-  (C1).
+* The bench runs at 16 lanes only, since `LANES` is a constant of the package. With a copy of the package at 8
+  lanes, `+test=gate_rates` and the workload pass, and the idle run fails its window start interval check
+  (22 cycles between two results of one slice, where it expects 19), on the RTL before and after the reset and
+  gate repairs alike. Whether the bench or the issuer is wrong at 8 lanes is not settled.
+* Mutant survivors that no port can show: the normalizer's `multiplying` flag, which only feeds a busy term that
+  the spine's slice enable already covers, and a tag register bit that flips on every idle edge and is right
+  whenever `result_valid` is 1 (top draw); in run 42's partition draw a bit of the slice's busy flag, the credit term of the slice gate's
+  enable, the normalizer's `multiplying` flag in its reset branch and the queue's `tail_valid` in its push
+  decision, none of which has been analysed yet. The credit term is also a row of the design review with no
+  test (C1).
+* The timing ECO's routing sessions stop on a pin without an access point, each at a new scan flop pin, and each
+  stop costs a session: run 44 stopped on four such pins in its first four sessions. Taking in the nets of the stuck cell's column did not prevent the next stop.
+* The ECO rule that swaps a clock gate for its enable's setup has not acted on a layout yet: run 44 needed no
+  such swap.
 * In shift mode OpenSTA leaves the registers behind held clock gates untimed, so the flat view times shift
   only at the ports; the sign-off command times those registers itself.
-
 
 ## Using the repository
 
@@ -75,11 +79,11 @@ only when the content of its inputs changes, so a build folder kept from an earl
 |---|---|
 | `make NUM_CORES=12` | both levels to GDS, the partition first, each stage saving a database under `build/LEVEL/`; about 1 h 30 min for the partition and 3 h 30 min for the top on 12 threads (runs 40 and 41) |
 | `make LEVEL-STAGE` | one level up to a stage (`synth`, `floorplan` to `detail_route`, `eco`, `finish`, `gds`, `abstract`) |
-| `make signoff` | the sign-off runs of both levels side by side (with `--record`), then the project's own checks, one summary line each; only SIGNOFF PASS at both levels and every own check passing signs the design off |
+| `make signoff` | the sign-off runs of the partition and then the top (with `--record`; `SIGNOFF_LEVELS=wau_top` keeps the partition's last run), then the project's own checks, one summary line each; only SIGNOFF PASS at both levels and every own check passing signs the design off |
 | `make handoff` | the views of both levels and the flat view under `build/handoff`, described in `doc/integration.rst` |
 | `make check-floorplan` | holds the placed databases and the flow settings to the floorplan and scan targets |
-| `bash .ci/run` | the CI: model self-test, unit benches, four-state reset check, the self-tests of the own scripts that need no layout, `signoff --only lock,design,bench,coverage,mutants` at the top and `lock,design,coverage` at the partition, the partition flow through placement, the floorplan check and `signoff --early` at both levels; ends with `N passed, N failed`; 11 of 11 steps passed in a fresh clone with an empty HOME in 36 minutes on 3 cores (commit 055bc24) |
-| `bash scripts/bench.sh` | the top-level testbench, all 12 runs |
+| `bash .ci/run` | the CI: model self-test, unit benches, four-state reset check, the self-tests of the own scripts that need no layout, `signoff --only lock,design,bench,coverage,mutants` at the top and `lock,design,coverage` at the partition, the partition flow through placement, the floorplan check and `signoff --early` at both levels; ends with `N passed, N failed`; 11 of 11 steps passed in a fresh clone with an empty HOME in 45 minutes on 3 cores beside a layout run (commit f86eeee) |
+| `bash scripts/bench.sh` | the top-level testbench, all 12 runs, at 16 lanes |
 | `make unit` | the unit benches of the partition, the spine and the slice |
 | `bash scripts/xcheck.sh` | the four-state Icarus run after reset |
 | `python3 model/wau_model.py selftest`, `rate` | the reference model's checks and its rate run |
