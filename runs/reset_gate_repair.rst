@@ -115,8 +115,8 @@ Top, run 44
 -----------
 
 The top was placed again from its floorplan on run 42's views, with the late-gate step moving only groups with
-registers on port paths: 1,090 such registers were found, and one gate of 3 of them moved a level. Its flow
-figures so far (``scripts/stage_table.py wau_top``):
+registers on port paths: 1,090 such registers were found, and one gate of 3 of them moved a level. Flow figures
+(``scripts/stage_table.py wau_top``):
 
 ==================  ========  ========  =============  ========  =================  ===============
 Stage               WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  Router violations  Cell area (um2)
@@ -126,6 +126,7 @@ detailed placement  7.8       0.0       -61.0          -         -              
 clock tree          -10.4     -34.2     -34.4          -         -                  93996 (78%)
 global route        -7.1      -7.1      9.9            0         -                  94061 (78%)
 detailed route      16.3      0.0       -23.4          -         0                  94061 (78%)
+timing ECO          16.5      0.0       6.0            -         -                  94063 (78%)
 ==================  ========  ========  =============  ========  =================  ===============
 
 The tree step's repair ended at -10.4 ps of setup at a clock gate's enable (the gate of the query station's
@@ -133,9 +134,68 @@ entries, whose enable comes from ``query_valid``) and at -34.4 ps of hold on sca
 that the tree left up to 108 ps apart at FF. Global routing reached -7.1 ps and +9.9 ps with no overflow, and the
 extracted detailed route +16.3 ps of setup and -23.4 ps of hold, the worst on ``scan_in[7]`` into
 ``g_issuer[0].u_issuer.queue_bits[3][8]``, a chain head clocked 112 ps after the input's reference at FF.
+Detailed routing took 78 minutes on 12 threads to 0 markers.
 
 The ECO planned 92 swaps (hold from -23.45 ps to -20.30 ps, 7 clock pins still over 59.5 ps at typical), then
-added 6 clock buffers, each for 1 or 2 registers, and 9 hold buffers in three rounds. Its 519 nets stopped
-twice on a pin without an access point (``u_crossbar.delay_key[0][8]``'s SE pin, then
-``u_drain.input_data[138]``'s SI pin), each time with the nets of that master's column taken in, and a third
-session was routing when this record was written.
+added 6 clock buffers, each for 1 or 2 registers, and 9 hold buffers in three rounds, 4 of them ahead of the
+chain head's SI pin. Its 519 nets took five routing sessions of 11, 39, 38, 36 and 45 minutes (the second and
+third beside a run of the partition's ECO, so on more threads than cores). The first four stopped on a pin
+without an access point, each a different scan flop of the crossbar or the drain::
+
+    [ERROR DRT-1231] Pin u_crossbar.delay_key\[0\]\[8\]$_SDFF_PN0_/SE does not have access point
+    [ERROR DRT-1231] Pin u_drain.input_data\[138\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_drain.g_queue\[2\].entry_data\[2\]\[50\]$_DFFE_PP_/D does not have access point
+    [ERROR DRT-1231] Pin u_drain.g_queue\[3\].entry_data\[2\]\[34\]$_DFFE_PP_/SI does not have access point
+
+Each session took in that pin's net and the nets of its master's column, 18 to 34 wires, and the fifth routed
+620 nets to 0 markers. The swaps change only a cell's threshold-voltage layer, so they are not the cause. The
+extracted layout then read +16.5 ps of setup and +6.0 ps of hold.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/wau_top.toml --record -j 12`` ran at commit a4e6b1b after the partition's run 42 had
+finished (excerpt in ``runs/signoff_wau_top_run44.txt``)::
+
+    SIGNOFF FAIL wau_top (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold now passes (+6.05 ps at FF, +11.52 ps at SS, +12.79 ps at TT) and so does clock slew (51.2 ps at typical
+against 60 ps, worst at ``u_dispatcher.slice_query[109]``), so the pending rows for run 41's hold and slew
+misses failed as rows that nothing fails under, which is what failed ``slack`` and one item of ``clocks``. They
+are removed from ``signoff/pending`` after this run. The one real miss is port skew::
+
+    fail port_skew/func/SS/clk: 0.071607 ns (at most 0.04715), g_issuer[0].u_issuer.queue_bits[3][8]$_DFFE_PP_/CLK at 0.6983, mean 0.6267; 1 of 1036 port registers over
+    fail port_skew/func/TT/clk: 0.051694 ns (at most 0.04715), g_issuer[0].u_issuer.queue_bits[3][8]$_DFFE_PP_/CLK at 0.5277, mean 0.476; 1 of 1036 port registers over
+
+The register is the head of scan chain 7, behind ``scan_in[7]``, the same register whose hold from that port
+the ECO mended with four buffers. The late-gate step moved one gated group and left this register's clock as
+it was. FF passes at 40.2 ps. Setup is 0.0 ps at SS where the entry lockup latches borrow, as in runs 32 and 41,
+shift setup +4.39 ns, IR drop 1.97% (13.8 mV, an estimate, against 2%), die area 123,486 um2 against the goal
+of 123,600 um2, power 144.9 mW, and DRC, LVS, routing, coverage, mutants and ``levels`` pass.
+
+The run was not repeated with the corrected pending list, so the list as committed has not been read by a
+whole run. ``signoff run signoff/wau_top.toml --only clocks`` on the same layout gave the same port-skew
+figures.
+
+Own checks
+----------
+
+The own checks of ``make signoff`` were run one by one, with the same commands, logs and status files, while
+the top's sign-off was running (``xcheck``, ``latency`` and ``scan_shift-wau_partition`` before it; the
+others once the top's run had written its parasitics, which three of them read)::
+
+    PASS  xcheck                   XCHECK PASS
+    PASS  scan_shift-wau_partition SCAN SHIFT PASS
+    PASS  scan_shift-wau_top       SCAN SHIFT PASS
+    FAIL  flat_timing              flat timing SS: FAIL, setup -6.0 ps (TNS -6.0), hold 11.5 ps (TNS 0.0), boundary setup 82.8 hold 66.0 ps
+    PASS  flat_timing (FF)         flat timing FF: PASS, setup 124.4 ps (TNS 0.0), hold 6.0 ps (TNS 0.0), boundary setup 237.9 hold 11.4 ps
+    PASS  latency                  LATENCY PASS: read latency 6 cycles (bound 8) held in 12719 cycles; one-cycle round-robin grants held in 101752 arbiter cycles, with 7246 request cycles spent waiting
+    PASS  slvt_share               SLVT PASS: 2 files, each within 28% (partition 0.71%, top 1.09%)
+    PASS  floorplan                FLOORPLAN PASS: wau_partition wau_top
+
+Flat timing misses setup at SS by 6.0 ps on one endpoint, the enable of the query station's entry gate
+``clone_1__44844_`` (an ``ICGx1`` of the R flavour), from ``query_valid``. The top alone times that path with
+the partitions' views and passes it, and the ECO, which planned from the top alone, saw no miss there, so its
+rule that swaps a clock gate for its enable's setup did not act. Why the flat view reads this path worse than
+the top alone has not been traced.
+
