@@ -236,21 +236,21 @@ pins are sinks whose insertion delay the tree builder takes from the partition's
 registers are delayed to meet the registers inside the partitions. ``cfg_clk`` is then delayed to the same mean
 latency, because CONTROL, SCALE and STATUS cross between the two clocks without synchronizers.
 
-Two clock figures of the top stand close to their limits, and each has one cause.
+Two clock figures of the top stand close to or over their limits.
 
-* Port skew (45.0 ps at SS against 47.15 ps in run 32) is set by the port registers that a clock gate feeds.
-  The worst was ``u_drain.result_data[60]``, clocked 45 ps ahead of the 627 ps mean of the port registers. Gated
-  groups are delayed only when they are more than ``GATE_BALANCE_MARGIN`` (20 ps) ahead of the mean, by one
-  root buffer for each ``GATE_BALANCE_STEP`` (18 ps), so a group can stay up to about 38 ps early. A margin of
-  10 ps would take about 10 ps off the worst group at the price of more root buffers. It has not been tried on
-  a routed layout, so the margin stays at 20 ps.
-* Clock slew (56.5 ps at typical against 60 ps in run 32) is set at the top's leaf nets, whose clusters of 20
-  sinks within 40 um drive longer wires than the partition's 12 within 30 um, which reads 40.6 to 44.9 ps. The
-  worst pin was ``u_drain.input_data[363]``. In run 41 the routed top read up to 63.1 ps at
-  ``u_drain.input_data[273]`` before its ECO, which swaps each leaf driver over 59.5 ps to a faster flavour and
-  puts a clock buffer beside far registers where the swap is not enough (4 clock buffers in run 41). Smaller
-  clusters at the top were tried only in run 27 (12 within 30 um), together with a larger hold margin, and
-  that run never routed, so their effect on the top's clock slew is not known. The margin is taken in the ECO.
+* Port skew (71.6 ps at SS against 47.15 ps in run 44) is set by one register, ``g_issuer[0].u_issuer.queue_bits[3][8]``,
+  the head of scan chain 7, clocked 72 ps after the 627 ps mean of the port registers. Run 41 missed at an issuer
+  register behind a late gated group (78.5 ps), and run 32 passed at 45.0 ps. Gated groups are delayed when they
+  are more than ``GATE_BALANCE_MARGIN`` (20 ps) ahead of the mean, by one root buffer for each
+  ``GATE_BALANCE_STEP`` (18 ps), and a gated group of port registers more than 20 ps after the mean has its gate
+  moved up the tree. In run 44 that step moved one gate and left the chain head as it was. Moving every late
+  group (77 of them, in run 43) put the gates' enables 562 ps short of setup before repair, because a gate's
+  enable has less time the earlier the gate is clocked, and left hold at -50 ps on scan paths between groups.
+* Clock slew (51.2 ps at typical against 60 ps in run 44) is set at the top's leaf nets, whose clusters of 20
+  sinks within 40 um drive longer wires than the partition's 12 within 30 um, which reads 39.4 ps. The ECO swaps
+  each leaf driver over 59.5 ps to a faster flavour and gives the registers still over it a clock buffer for
+  each group within 15 um (6 clock buffers for 7 registers in run 44). In run 41 one buffer served 11 registers
+  spread over five arbiters and the drain, and its net read 80.0 ps.
 
 ``scripts/clock_report.sh`` reports the insertion delay and skew of each clock at each level and corner.
 

@@ -324,7 +324,7 @@ registers outside the gates. The sign-off command times the registers behind
 such gates in its own shift mode, and the scan shift simulation shifts every
 chain.
 
-Flat timing of runs 31 and 32 was read in functional mode by
+Flat timing of runs 42 and 44 was read in functional mode by
 ``scripts/flat_timing.sh``, which links the two final netlists of the
 sign-off runs separately and reads each corner's parasitics.
 
@@ -337,46 +337,21 @@ sign-off runs separately and reads each corner's parasitics.
      - Hold WNS
      - Unconstrained endpoints
    * - SS
-     - 0.0 ps
-     - +17.0 ps
+     - -6.0 ps
+     - +11.5 ps
      - 0
    * - FF
-     - +91.1 ps
-     - +5.0 ps
+     - +124.4 ps
+     - +6.0 ps
      - 0
 
-The setup figure at SS is 0.0 ps where the entry lockup latches borrow. At FF
-the paths that cross a partition boundary hold with +5.7 ps. Shift mode was
-not timed flat. The flat view of runs 40 and 41, as ``make handoff`` built it
-and read it back, gives the following. Every net was annotated.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 40
-
-   * - Mode and corner
-     - Setup WNS
-     - Hold WNS
-     - Result
-   * - ``func`` SS
-     - 0.0 ps
-     - +19.0 ps
-     - pass
-   * - ``func`` FF
-     - +95.5 ps
-     - -2.9 ps
-     - fail, the top's one hold miss (``u_drain.input_data[295]``)
-   * - ``shift`` SS
-     - +4,397.3 ps
-     - +28.3 ps
-     - pass
-   * - ``shift`` FF
-     - +4,636.2 ps
-     - -2.9 ps
-     - fail, the same path
-
-So ``make handoff`` builds every view of runs 40 and 41 and then fails on the
-flat view's hold at FF, as it should while the top is not signed off.
+The setup miss at SS is at the enable of the query station's entry gate,
+from ``query_valid``, which the top alone passes. Elsewhere setup at SS is
+0.0 ps where the entry lockup latches borrow. At FF the paths that cross a
+partition boundary hold with +11.4 ps. Shift mode was not timed flat. The
+flat view that ``make handoff`` builds was last built from runs 40 and 41, on
+the RTL before the reset and gate repairs, and has not been built from runs
+42 and 44.
 
 
 Partition budgets

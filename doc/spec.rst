@@ -794,9 +794,10 @@ The limits that the sign-off command checks stand in
      - Result
    * - core clock
      - 943 ps at SS, 0.63 V, 100 C, 5% OCV, hold also at FF
-     - Partition +3.15 ps setup at SS and +5.76 ps hold at FF (run 31).
-       Top 0.0 ps setup at the borrowing entry lockup latches and +3.19 ps
-       hold at FF (run 32). Both levels give SIGNOFF PASS.
+     - Partition +6.18 ps setup at SS and +6.23 ps hold at FF (run 42),
+       SIGNOFF PASS. Top 0.0 ps setup at the borrowing entry lockup
+       latches and +6.05 ps hold at FF (run 44), not signed off because
+       port skew misses at one register.
    * - clock uncertainty
      - 30 ps setup, 8 ps hold
      - in both SDC files, held by ``signoff --early``
@@ -816,8 +817,8 @@ The limits that the sign-off command checks stand in
      - per partition, flat timing with extracted parasitics across both
        levels at both corners
      - 377 ps in and 472 ps out in the partition SDC. Flat timing on runs
-       31 and 32 passes with SS setup 0.0 ps at the borrowing entry lockups
-       and hold +17.0 ps, and FF setup +91.1 ps and hold +5.0 ps.
+       42 and 44 misses SS setup by 6.0 ps at one clock gate's enable, with
+       hold +11.5 ps, and passes FF with setup +124.4 ps and hold +6.0 ps.
    * - partition utilization
      - 54%
      - 54.0% at the floorplan and 57.4% after routing (run 18), held by
@@ -842,12 +843,12 @@ The limits that the sign-off command checks stand in
        parasitics (9.027 mW idle against 110.346 mW busy)
    * - SLVT cells
      - at most 28% at each level
-     - 0.57% in the partition (run 31) and 0.82% in the top (run 32), final
+     - 0.71% in the partition (run 42) and 1.09% in the top (run 44), final
        databases
    * - static IR drop
      - at most 3% per rail (1% partition, 2% top)
-     - partition 0.37% (estimate, run 31), top 1.96% on VDD and 1.86% on
-       VSS (estimate, run 32)
+     - partition 0.36% (estimate, run 42), top 1.97% on VDD (estimate,
+       run 44)
    * - memory power assumption
      - 3 mW per 256x128, 1 mW for the 64x64 at full clock
      - Liberty gives about 3 mW and 5.7 mW (estimates)
@@ -862,7 +863,7 @@ The limits that the sign-off command checks stand in
        by ``scripts/check_floorplan.tcl``
    * - size
      - about 26,000 cells per partition, 17,000 in the spine
-     - 35,089 and 28,054 at synthesis (LANES 16, runs 18 and 32). At 16
+     - 35,089 and 27,910 at synthesis (LANES 16, runs 42 and 44). At 16
        lanes the trials of the run record "Cell count against the planned
        size" came no nearer than 34,420 and 27,123, and 8 lanes give 29,365
        at half the peak rate. Both counts stay open as pending rows.
