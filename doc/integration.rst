@@ -500,19 +500,19 @@ whose power comes only from abstract models.
      - 3.124 keys per cycle, 78.1% of the peak of 4
      - bench ``+test=workload`` in the sign-off of partition run 42
    * - standard-cell power at full load
-     - 110.346 mW
-     - ``scripts/idle_power.py`` on the final netlists of runs 31 and 32
+     - 110.424 mW
+     - ``scripts/idle_power.py`` on the final netlists of runs 42 and 44
    * - standard-cell power when idle, clocks running
-     - 9.027 mW
-     - ``scripts/idle_power.py`` on the final netlists of runs 31 and 32
+     - 8.917 mW
+     - ``scripts/idle_power.py`` on the final netlists of runs 42 and 44
    * - idle share of full load
-     - 8.2%
-     - ``scripts/idle_power.py`` on the final netlists of runs 31 and 32
+     - 8.1%
+     - ``scripts/idle_power.py`` on the final netlists of runs 42 and 44
 
 The read latency is the RTL's fixed pipeline, the same for every bank, and
-the RTL's assertions on it held in all 12,883 cycles of the workload run. The
-RTL last changed at commit 6b2fe30, with the reset entry and clock gate
-repairs. The isolated query
+the RTL's assertions on it held in all 12,719 cycles of the workload run
+(``scripts/measure_latency.py`` at commit a4e6b1b). The RTL last changed at
+commit 6b2fe30, with the reset entry and clock gate repairs. The isolated query
 latency is the same for a window in any bank. The figures in time hold only as
 far as both levels close timing at 943 ps, where every path through a memory
 is an estimate, because the memories have only a typical timing view. Timing, slew and drop figures with their runs are in the

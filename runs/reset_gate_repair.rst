@@ -192,6 +192,7 @@ others once the top's run had written its parasitics, which three of them read):
     PASS  latency                  LATENCY PASS: read latency 6 cycles (bound 8) held in 12719 cycles; one-cycle round-robin grants held in 101752 arbiter cycles, with 7246 request cycles spent waiting
     PASS  slvt_share               SLVT PASS: 2 files, each within 28% (partition 0.71%, top 1.09%)
     PASS  floorplan                FLOORPLAN PASS: wau_partition wau_top
+    PASS  idle_power               IDLE POWER PASS: idle 8.917 mW against full load 110.424 mW of standard-cell power: 8.1% (limit 15%), typical corner, final netlists with typical parasitics
 
 Flat timing misses setup at SS by 6.0 ps on one endpoint, the enable of the query station's entry gate
 ``clone_1__44844_`` (an ``ICGx1`` of the R flavour), from ``query_valid``. The top alone times that path with
@@ -199,3 +200,31 @@ the partitions' views and passes it, and the ECO, which planned from the top alo
 rule that swaps a clock gate for its enable's setup did not act. Why the flat view reads this path worse than
 the top alone has not been traced.
 
+The idle figure is 8.1% against 8.0% in runs 40 and 41: the bank gates of all partitions now open together
+while any bank is in use, and every gate still shuts when the block is idle.
+
+Against runs 40 and 41
+----------------------
+
+=======================  ===================  ===================
+Top                      Run 41               Run 44
+=======================  ===================  ===================
+setup at SS              0.0 ps (borrowing)   0.0 ps (borrowing)
+hold at FF               -2.90 ps             +6.05 ps
+clock slew at TT         80.0 ps              51.2 ps
+port skew at SS          78.5 ps              71.6 ps
+IR drop                  1.95%                1.97%
+flat timing, SS setup    0.0 ps               -6.0 ps
+flat timing, FF hold     -2.9 ps              +6.0 ps
+ECO                      23 swaps, 9 buffers  92 swaps, 15 buffers
+ECO routing sessions     3                    5
+idle power share         8.0%                 8.1%
+=======================  ===================  ===================
+
+Not done
+--------
+
+* The top's whole sign-off was not run again with the corrected pending list.
+* ``make handoff`` was not run on runs 42 and 44, so the hand-off views and the flat view of the repaired
+  RTL are not built.
+* The bench ran at 8 lanes only on a copy of the package, outside the repository and its CI.

@@ -43,7 +43,7 @@ SDC's uncertainty. Figures that rest on the memories' typical-only or abstract m
 | Spine cells | about 17,000 (ceiling 51,000) | 27,910 at synthesis; open in `signoff/pending`, best 27,123 (`runs/size_attempts.rst`) | runs 44, 38 and 39 |
 | Partition utilization | 54% | 54.0% at the floorplan, 57.4% placed; channels 10.15 um with no cells (at most 12 um) | `scripts/measure_floorplan.sh` |
 | SLVT share | <= 28% at each level | partition 0.71%, top 1.09% (final databases) | `scripts/slvt_share.py` |
-| Idle standard-cell power | <= 15% of full load | {idle} | `scripts/idle_power.py`, runs 42 and 44 |
+| Idle standard-cell power | <= 15% of full load | 8.1%: 8.917 mW idle against 110.424 mW at full load, typical corner, 100% of pins annotated | `scripts/idle_power.py`, runs 42 and 44 |
 | Static IR drop | <= 1% partition, 2% top | partition 0.36%; top 1.97% on VDD, 13.8 mV (estimates) | sign-off ir, runs 42 and 44 |
 | Clock slew at TT | <= 60 ps | partition 39.4 ps; top 51.2 ps | sign-off clocks, runs 42 and 44 |
 | Skew at port registers | sign-off's limit, 47.15 ps for clk | partition 34.4 ps; top **71.6 ps** at SS and 51.7 ps at TT on one scan chain head, open in `signoff/pending`; FF 40.2 ps | same |
