@@ -155,7 +155,7 @@ Sign-off of the top
 -------------------
 
 ``signoff run signoff/wau_top.toml --record -j 12`` ran at commit a4e6b1b after the partition's run 42 had
-finished (excerpt in ``runs/signoff_wau_top_run44.txt``)::
+finished (excerpt in ``runs/signoff_wau_top_run44_first.txt``)::
 
     SIGNOFF FAIL wau_top (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
 
@@ -173,9 +173,10 @@ it was. FF passes at 40.2 ps. Setup is 0.0 ps at SS where the entry lockup latch
 shift setup +4.39 ns, IR drop 1.97% (13.8 mV, an estimate, against 2%), die area 123,486 um2 against the goal
 of 123,600 um2, power 144.9 mW, and DRC, LVS, routing, coverage, mutants and ``levels`` pass.
 
-The run was not repeated with the corrected pending list, so the list as committed has not been read by a
-whole run. ``signoff run signoff/wau_top.toml --only clocks`` on the same layout gave the same port-skew
-figures.
+The whole run was repeated at commit a3bf53e with the corrected pending list (``-j 14``, excerpt in
+``runs/signoff_wau_top_run44.txt``), and every check but the pending port skew passes::
+
+    SIGNOFF OPEN wau_top (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
 
 Own checks
 ----------
@@ -224,7 +225,6 @@ idle power share         8.0%                 8.1%
 Not done
 --------
 
-* The top's whole sign-off was not run again with the corrected pending list.
 * ``make handoff`` was not run on runs 42 and 44, so the hand-off views and the flat view of the repaired
   RTL are not built.
 * The bench ran at 8 lanes only on a copy of the package, outside the repository and its CI.

@@ -14,9 +14,9 @@ crossbar, result drain and the AXI4-Lite registers).
 **Status: not signed off.** The RTL changed at commit 6b2fe30: the ready and valid ports now drop from the third
 edge of a reset, and a clock gate that a stream of transfers finds shut costs it one cycle at most. Both levels
 were laid out again from an empty build folder (runs 42 and 44, `runs/reset_gate_repair.rst`). The partition
-gives SIGNOFF PASS with the lock compared. The top gives SIGNOFF FAIL on one real miss, port skew at a single
-scan chain head (71.6 ps at SS against 47.15 ps), and on two pending rows for run 41's hold and clock-slew
-misses, which now pass and are removed from `signoff/pending`. Flat timing misses setup at SS by 6.0 ps at one
+gives SIGNOFF PASS with the lock compared. The top gives SIGNOFF OPEN (28 checks pass, lock compared): its one
+miss is port skew at a single scan chain head (71.6 ps at SS against 47.15 ps), which stands in
+`signoff/pending`. Flat timing misses setup at SS by 6.0 ps at one
 clock gate's enable. Release 1.0 is not named.
 
 ## Targets
