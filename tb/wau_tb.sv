@@ -1916,11 +1916,11 @@ module wau_tb;
   // The first four queries fill one slot of every slice. Their windows span 2, 4, 6 and 8 bitmap words with the
   // key in the last word, so they end some cycles apart. The four equal windows behind them (20, 0) at dilation
   // 2 hold four keys in column 16, all in bank 2, in two words that are queued well before they are needed. Each
-  // slice's second window must start exactly 16 cycles after its first, and its keys then take one cycle each,
-  // so every second result comes exactly 19 cycles after the first result of the same slice. The windows end in
-  // order of their words, so the sorted first and second results pair up by slice. The issue model grants the
-  // first windows' keys 8, 17, 24 and 29 cycles after the tile swap and the second windows' last keys at 27,
-  // 36, 43 and 48.
+  // slice's second window must start exactly 16 cycles after its first, and its keys then take one cycle each
+  // (two at 8 lanes), so every second result comes exactly 19 cycles (22 at 8 lanes) after the first result of
+  // the same slice. The windows end in order of their words, so the sorted first and second results pair up by
+  // slice. At 16 lanes the issue model grants the first windows' keys 8, 17, 24 and 29 cycles after the tile
+  // swap and the second windows' last keys at 27, 36, 43 and 48.
   task automatic interval_case();
     int first_tags [4];
     int second_tags [4];
@@ -1929,6 +1929,14 @@ module wau_tb;
     int group;
     longint interval;
     int expected;
+    logic [31:0] lanes;
+    logic [1:0] response;
+    bit done;
+
+    // Read the slice width without a random response delay, which keeps the rest of the run unchanged
+    axi_read(LANES, 0, lanes, response, done);
+    if (!done || response !== OKAY || (lanes != 32'd8 && lanes != 32'd16))
+      fail($sformatf("window start interval: LANES reads %08h with response %b", lanes, response));
 
     position_list = '{6 * SIDE + 0, 23 * SIDE + 1, 17 * SIDE + 24, 27 * SIDE + 8,
                       0 * SIDE + 16, 2 * SIDE + 16, 4 * SIDE + 16, 6 * SIDE + 16};
@@ -1963,7 +1971,7 @@ module wau_tb;
     $display("idle: window start interval, second results %0d, %0d, %0d and %0d cycles after the first ones",
              second_cycles[0] - first_cycles[0], second_cycles[1] - first_cycles[1],
              second_cycles[2] - first_cycles[2], second_cycles[3] - first_cycles[3]);
-    expected = WINDOW_INTERVAL + 3;
+    expected = WINDOW_INTERVAL + 3 * ((lanes == 32'd8) ? 2 : 1);
     foreach (first_cycles[n]) begin
       interval = second_cycles[n] - first_cycles[n];
       if (interval != expected)
@@ -2385,10 +2393,11 @@ module wau_tb;
   // A query that reaches a slice in the cycle in which the slice's only query retires
   // Four short windows fill the four slices, so that no slice is idle, and a fifth query follows after a delay
   // that grows by one cycle a round. It goes to a slice that holds one query, and over the rounds it reaches the
-  // slice's queue at every offset from that query's retirement, the same cycle included.
+  // slice's queue at many offsets from that query's retirement.
   task automatic run_queue();
     int rounds;
-    watchdog_limit = 60000;
+    int delays;
+    watchdog_limit = 90000;
     start_core(SCALE_DEFAULT);
     ready_mode = READY_RANDOM;
     ready_percent = 100;
@@ -2407,6 +2416,32 @@ module wau_tb;
     end
     wait_quiet(5000, "queue");
     $display("queue: %0d rounds of a fifth query behind four short windows, delays 0 to %0d cycles", rounds, rounds - 1);
+
+    // Repeat with windows of one shape, so that the retirement falls in the same cycle of every round
+    // Random windows end at scattered times and can miss the cycle. Each slice takes one empty window, and the
+    // fifth query goes to the slice that took the first of them, because the dispatcher rotates over slices
+    // that are not idle. Each delay is repeated once for every slice.
+    delays = 40;
+    position_list.delete();
+    for (int y = 24; y < 32; y++)
+      position_list.push_back(y * SIDE + 28);
+    push_listed_tile(VECTOR_RANDOM, 1'b0);
+    wait_token_group(2, 5000);
+    for (int d = 0; d < delays; d++) begin
+      for (int turn = 0; turn < 4; turn++) begin
+        wait_cycles(20);
+        for (int n = 0; n < 4; n++)
+          push_query(4, 4, 0, random_vector(VECTOR_RANDOM), 1'b0);
+        while (query_queue.size() != 0 || query_busy)
+          @(negedge clk);
+        wait_cycles(d);
+        push_query(28, 28, 0, random_vector(VECTOR_RANDOM), d == delays - 1 && turn == 3);
+        wait_results(3000, $sformatf("queue round of one shape, delay %0d", d));
+      end
+    end
+    wait_quiet(5000, "queue");
+    $display("queue: %0d rounds of a fifth query behind four empty windows of one shape, delays 0 to %0d cycles",
+             4 * delays, delays - 1);
   endtask
 
   // SCALE written during traffic; each query keeps the scale captured at its acceptance
