@@ -1,14 +1,16 @@
 #!/usr/bin/env bash
 # Top-level testbench runs
 #
-# Usage: scripts/bench.sh [RUN ...]
+# Usage: [LANES=8] scripts/bench.sh [RUN ...]
 # Builds the testbench with Verilator, with the RTL's assertions on, into build/bench/ and runs every configuration
-# below, or only those whose name contains one of the given words. Each run's log is build/bench/NAME.log.
+# below, or only those whose name contains one of the given words. Each run's log is build/bench/NAME.log. With
+# LANES set, the package is copied with that lane count and the bench goes to build/bench_lanesN/.
 set -u
 cd "$(dirname "$0")/.."
 
 build=build/bench
 period_ns=0.943
+lanes=${LANES:-}
 runs=(
   "+test=workload"
   "+test=edges"
@@ -26,6 +28,18 @@ runs=(
 
 # Collect the sources
 rtl_files=(rtl/wau_pkg.sv)
+if [ -n "$lanes" ]; then
+  build=build/bench_lanes$lanes
+  mkdir -p "$build"
+  sed -E "s/localparam int LANES = [0-9]+;/localparam int LANES = $lanes;/" rtl/wau_pkg.sv > "$build/wau_pkg.sv"
+  if ! grep -q "localparam int LANES = $lanes;" "$build/wau_pkg.sv"; then
+    echo "bench: could not set LANES to $lanes in a copy of rtl/wau_pkg.sv"
+    echo "0 passed, ${#runs[@]} failed"
+    exit 1
+  fi
+  echo "bench: LANES = $lanes, from a copy of the package in $build"
+  rtl_files=("$build/wau_pkg.sv")
+fi
 for file in rtl/*.sv; do
   [ "$file" = rtl/wau_pkg.sv ] || rtl_files+=("$file")
 done
