@@ -25,7 +25,8 @@ all: wau_top-gds
 # Run the flow's Makefile for a level
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD))/$(1)/orfs \
-  BUILD_DIR=$(abspath $(BUILD))/$(1) PARTITION_DIR=$(abspath $(BUILD))/wau_partition NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+  BUILD_DIR=$(abspath $(BUILD))/$(1) PARTITION_DIR=$(abspath $(BUILD))/wau_partition NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+  FINISH_FROM=$(call FINISH_FROM,$(1))
 
 orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 orfs_reports = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
@@ -109,6 +110,35 @@ $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.hash
 $(1)-eco: $(BUILD)/$(1)/5_3_eco.odb
 endef
 
+# Late ECO on the timing ECO's database: a session that plans with extracted parasitics, then routing sessions
+# that make the changes and route the moved clock pins' nets, each of which may ask for one more, up to five
+# (late_eco.tcl, late_eco_route.tcl). It runs at the levels of LATE_ECO_LEVELS; the finish stage of the others
+# reads the timing ECO's database.
+LATE_ECO_LEVELS := wau_top
+LATE_ECO_SCRIPTS := flow/scripts/late_eco.tcl flow/scripts/late_eco_route.tcl flow/scripts/eco_common.tcl
+FINISH_FROM = $(if $(filter $(1),$(LATE_ECO_LEVELS)),5_4_late_eco,5_3_eco)
+define late_eco_rules
+$(BUILD)/$(1)/late_eco.hash: $(BUILD)/$(1)/5_3_eco.odb $(LATE_ECO_SCRIPTS) $(STAGE_SCRIPTS) $(LEVEL_INPUTS.$(1)) FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/5_3_eco.odb $(LATE_ECO_SCRIPTS) $(STAGE_SCRIPTS) $(LEVEL_INPUTS.$(1)))
+
+$(BUILD)/$(1)/5_4_late_eco.odb: $(BUILD)/$(1)/late_eco.hash
+	rm -f $$@ $(BUILD)/$(1)/5_4_late_eco_unrouted.odb $(BUILD)/$(1)/5_4_late_eco_round.txt \
+	  $(BUILD)/$(1)/5_4_late_eco_route_again $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/5_4_late_eco_route_*.log
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/late_eco.tcl RUN_LOG_NAME_STEM=5_4_late_eco_plan
+	for attempt in 1 2 3 4 5; do \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/late_eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_4_late_eco_route_$$$$attempt || exit 1; \
+	  [ -f $(BUILD)/$(1)/5_4_late_eco_route_again ] || break; \
+	done; \
+	[ -f $$@ ] || { echo "Late ECO: not routed in five sessions"; exit 1; }
+	mkdir -p $(BUILD)/$(1)/logs
+	cat $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/5_4_late_eco_plan.log \
+	  $$$$(ls $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/5_4_late_eco_route_*.log | sort -V) > $(BUILD)/$(1)/logs/5_4_late_eco.log
+
+.PHONY: $(1)-late_eco
+$(1)-late_eco: $(BUILD)/$(1)/5_4_late_eco.odb
+endef
+
 define level_rules
 $(call synth_rules,$(1))
 $(call stage_rules,$(1),floorplan,2_1_floorplan.odb,$(BUILD)/$(1)/1_synth.v)
@@ -121,7 +151,8 @@ $(call stage_rules,$(1),cts,4_1_cts.odb,$(BUILD)/$(1)/3_2_detail_place.odb)
 $(call stage_rules,$(1),global_route,5_1_grt.odb,$(BUILD)/$(1)/4_1_cts.odb)
 $(call stage_rules,$(1),detail_route,5_2_route.odb,$(BUILD)/$(1)/5_1_grt.odb)
 $(call eco_rules,$(1))
-$(call stage_rules,$(1),finish,final.odb,$(BUILD)/$(1)/5_3_eco.odb)
+$(if $(filter $(1),$(LATE_ECO_LEVELS)),$(call late_eco_rules,$(1)))
+$(call stage_rules,$(1),finish,final.odb,$(BUILD)/$(1)/$(call FINISH_FROM,$(1)).odb)
 
 # Stream the layout with the cells' and blocks' GDS
 # The kit's memories have no GDS, so their cells stay empty.

@@ -44,6 +44,9 @@ one timing view for each corner, which the top reads as a hard macro.
      - threshold-voltage swaps planned with extracted parasitics and applied to the routed database; clock and
        hold buffers with incremental routing only with ``ECO_BUFFERS=1``, which both levels set (partition
        run 31: 8 buffers; top run 32: 5 buffers, each routed again to 0 markers)
+   * - late ECO
+     - at the top only: port registers clocked over 45 ps from the mean moved up their own clock subtree, and
+       input paths given the setup that the flat view's later reference takes
    * - finish
      - final database, DEF and netlist; the GDS is streamed with the kit's cell layouts
 
@@ -90,6 +93,24 @@ buffer two sites clear was set on no cell. The new cells are now found by compar
 taken before the phase; with that, partition run 31 (8 buffers, 766 nets routed again in about 20 minutes on 8
 threads) and top run 32 (5 buffers, 406 nets in 54 minutes on 10 threads) routed to 0 markers with no pin left
 without an access point. What neither step mends stays in the stage's report.
+
+The late ECO (``flow/scripts/late_eco.tcl`` and ``late_eco_route.tcl``) runs at the top after the timing ECO,
+for two checks that the timing ECO does not read. Port skew counts the scan chains' ends as port registers, while
+the tree's late-gate step finds port registers by the flow's functional paths, and the kit's flow libraries time
+no scan input. The late ECO finds them by tracing each port through buffers as well. A port register more than
+45 ps from the mean clock arrival at any corner (the specification allows 47.15 ps) has its clock pin moved to
+the net above its leaf buffer, one level at a time up to its clock gate's output, until it lies within 35 ps.
+It stays behind the same gate. The move is kept only if the register's setup in and hold out keep 3 ps and
+16 ps, except that a scan input short of hold gets ``BUFx2`` delay buffers, counted at 10 ps each at the fast
+corner, since shift runs at 10 ns. The second check is the flat view's port reference. The top's constraints
+count port budgets from the mean clock arrival of the top's registers, and the flat view across both levels also
+counts the partitions' registers, whose clock arrives later. The late ECO estimates that offset from the
+partition's clock view (14.9 ps at SS in run 45) and swaps the cells of each input path with less setup than the
+offset plus 3 ps to a faster flavour, the clock gate at the path's end first. It reads the constraints after the
+extracted parasitics, because the port budgets take their reference register when the constraints are read. The
+timing ECO reads them before, so its reference register is chosen with estimated wires and its input and output
+slacks can differ from sign-off's by some tens of ps. The moved clock pins and the new buffers are routed as in
+the timing ECO.
 
 ``make LEVEL-STAGE`` runs a level up to a stage, and each stage starts from the saved database of the one
 before. A stage runs again only when the content of its inputs changes. ``make`` builds both levels to GDS, and

@@ -1,8 +1,9 @@
 # Final database and views
+# The stage reads the last ECO stage of its level (FINISH_FROM, set by the Makefile).
 
 source [file dirname [info script]]/load.tcl
 set ::clock_tree_built 1
-load_stage 5_3_eco
+load_stage $::env(FINISH_FROM)
 set_propagated_clock [all_clocks]
 
 # Write the layout and the netlist
