@@ -149,6 +149,17 @@ yosys -q -l build/scan/cells.log -p "$read_commands proc; write_verilog -noattr 
 cell_models=("$models" tb/models/ICGx2_ASAP7_75t_R.sv tb/scan/ICGx1_ASAP7_75t_R.sv rtl/models/fakeram_256x128.sv
   rtl/models/fakeregfile_64x64.sv)
 
+# Give the other flavours and sizes of clock gate the same model under their own names
+gate_models=build/scan/clock_gates.v
+: > "$gate_models"
+for cell in $(grep -hoE '^ *ICGx[0-9]+_ASAP7_75t_[A-Z]+ ' "$netlist" $partition_netlist | sort -u); do
+  case $cell in
+    ICGx1_ASAP7_75t_R | ICGx2_ASAP7_75t_R) ;;
+    *) sed "s/ICGx1_ASAP7_75t_R/$cell/" tb/scan/ICGx1_ASAP7_75t_R.sv >> "$gate_models" ;;
+  esac
+done
+cell_models+=("$gate_models")
+
 # Check that every cell of the netlists has a model
 grep -hoE '^module +[A-Za-z0-9_]+' "${cell_models[@]}" $partition_netlist | awk '{ print $2 }' | sort -u \
   > "$build/models.txt"
