@@ -259,15 +259,15 @@ latency, because CONTROL, SCALE and STATUS cross between the two clocks without 
 
 Two clock figures of the top stand close to or over their limits.
 
-* Port skew (71.6 ps at SS against 47.15 ps in run 44) is set by one register, ``g_issuer[0].u_issuer.queue_bits[3][8]``,
-  the head of scan chain 7, clocked 72 ps after the 627 ps mean of the port registers. Run 41 missed at an issuer
-  register behind a late gated group (78.5 ps), and run 32 passed at 45.0 ps. Gated groups are delayed when they
-  are more than ``GATE_BALANCE_MARGIN`` (20 ps) ahead of the mean, by one root buffer for each
-  ``GATE_BALANCE_STEP`` (18 ps), and a gated group of port registers more than 20 ps after the mean has its gate
-  moved up the tree. In run 44 that step moved one gate and left the chain head as it was. Moving every late
-  group (77 of them, in run 43) put the gates' enables 562 ps short of setup before repair, because a gate's
-  enable has less time the earlier the gate is clocked, and left hold at -50 ps on scan paths between groups.
-* Clock slew (51.2 ps at typical against 60 ps in run 44) is set at the top's leaf nets, whose clusters of 20
+* Port skew (43.1 ps at SS against 47.15 ps in run 45) is set by ``u_crossbar.slice_key[245]``. Gated groups
+  are delayed when they are more than ``GATE_BALANCE_MARGIN`` (20 ps) ahead of the mean, by one root buffer for
+  each ``GATE_BALANCE_STEP`` (18 ps), and a gated group of port registers more than 20 ps after the mean has its
+  gate moved up the tree. That step finds port registers by their timed paths, so it misses the scan chains'
+  ends, which the kit's flow libraries leave untimed. In run 44 it left the head of scan chain 7 at 71.6 ps, and
+  the late ECO moved that register alone to its gate's output in run 45. Moving every late group (77 of them, in
+  run 43) put the gates' enables 562 ps short of setup before repair, because a gate's enable has less time the
+  earlier the gate is clocked, and left hold at -50 ps on scan paths between groups.
+* Clock slew (51.2 ps at typical against 60 ps in runs 44 and 45) is set at the top's leaf nets, whose clusters of 20
   sinks within 40 um drive longer wires than the partition's 12 within 30 um, which reads 39.4 ps. The ECO swaps
   each leaf driver over 59.5 ps to a faster flavour and gives the registers still over it a clock buffer for
   each group within 15 um (6 clock buffers for 7 registers in run 44). In run 41 one buffer served 11 registers

@@ -324,7 +324,7 @@ registers outside the gates. The sign-off command times the registers behind
 such gates in its own shift mode, and the scan shift simulation shifts every
 chain.
 
-Flat timing of runs 42 and 44 was read in functional mode by
+Flat timing of runs 42 and 45 was read in functional mode by
 ``scripts/flat_timing.sh``, which links the two final netlists of the
 sign-off runs separately and reads each corner's parasitics.
 
@@ -337,21 +337,21 @@ sign-off runs separately and reads each corner's parasitics.
      - Hold WNS
      - Unconstrained endpoints
    * - SS
-     - -6.0 ps
-     - +11.5 ps
+     - 0.0 ps
+     - +11.1 ps
      - 0
    * - FF
-     - +124.4 ps
+     - +124.2 ps
      - +6.0 ps
      - 0
 
-The setup miss at SS is at the enable of the query station's entry gate,
-from ``query_valid``, which the top alone passes. Elsewhere setup at SS is
-0.0 ps where the entry lockup latches borrow. At FF the paths that cross a
-partition boundary hold with +11.4 ps. Shift mode was not timed flat. The
-flat view that ``make handoff`` builds was last built from runs 40 and 41, on
-the RTL before the reset and gate repairs, and has not been built from runs
-42 and 44.
+Setup at SS is 0.0 ps where the entry lockup latches borrow. The port budgets
+count from the mean clock arrival of the registers, and the flat view counts
+the partitions' registers too, whose clock arrives later, so every input path
+of the top has about 16 ps less in the flat view than in the top alone. The
+top's late ECO leaves input paths that margin (``doc/implementation.rst``).
+At FF the paths that cross a partition boundary hold with +11.5 ps. Shift mode
+was not timed flat.
 
 
 Partition budgets

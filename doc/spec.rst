@@ -796,8 +796,7 @@ The limits that the sign-off command checks stand in
      - 943 ps at SS, 0.63 V, 100 C, 5% OCV, hold also at FF
      - Partition +6.18 ps setup at SS and +6.23 ps hold at FF (run 42),
        SIGNOFF PASS. Top 0.0 ps setup at the borrowing entry lockup
-       latches and +6.05 ps hold at FF (run 44), not signed off because
-       port skew misses at one register.
+       latches and +5.98 ps hold at FF (run 45), SIGNOFF PASS.
    * - clock uncertainty
      - 30 ps setup, 8 ps hold
      - in both SDC files, held by ``signoff --early``
@@ -817,8 +816,8 @@ The limits that the sign-off command checks stand in
      - per partition, flat timing with extracted parasitics across both
        levels at both corners
      - 377 ps in and 472 ps out in the partition SDC. Flat timing on runs
-       42 and 44 misses SS setup by 6.0 ps at one clock gate's enable, with
-       hold +11.5 ps, and passes FF with setup +124.4 ps and hold +6.0 ps.
+       42 and 45 passes SS with setup 0.0 ps at the borrowing entry lockups
+       and hold +11.1 ps, and FF with setup +124.2 ps and hold +6.0 ps.
    * - partition utilization
      - 54%
      - 54.0% at the floorplan and 57.4% after routing (run 18), held by
@@ -843,12 +842,12 @@ The limits that the sign-off command checks stand in
        parasitics (8.917 mW idle against 110.424 mW busy)
    * - SLVT cells
      - at most 28% at each level
-     - 0.71% in the partition (run 42) and 1.09% in the top (run 44), final
+     - 0.71% in the partition (run 42) and 1.09% in the top (run 45), final
        databases
    * - static IR drop
      - at most 3% per rail (1% partition, 2% top)
      - partition 0.36% (estimate, run 42), top 1.97% on VDD (estimate,
-       run 44)
+       run 45)
    * - memory power assumption
      - 3 mW per 256x128, 1 mW for the 64x64 at full clock
      - Liberty gives about 3 mW and 5.7 mW (estimates)

@@ -33,12 +33,12 @@ wau_top,bench_idle_start_ns,10023.1
 wau_top,bench_isolated_latency_cycles,49
 wau_top,bench_keys_per_cycle,3.124
 wau_top,bench_peak_keys_per_cycle,4
-wau_top,cell_area_um2,5647.46
+wau_top,cell_area_um2,5647.68
 wau_top,core_area_um2,120461
 wau_top,die_area_um2,123486
 wau_top,excepted_endpoints,8
 wau_top,exceptions,6
-wau_top,hold_slack_ns,0.006049
+wau_top,hold_slack_ns,0.005977
 wau_top,max_delays_ns,10.943
 wau_top,period_ns,0.943
 wau_top,power_mw,144.886
@@ -46,4 +46,4 @@ wau_top,setup_slack_ns,0
 wau_top,sustained_share_of_peak,0.781
 wau_top,synth_cells,27905
 wau_top,timed_endpoints,34114
-wau_top,wire_length_um,898957
+wau_top,wire_length_um,898950

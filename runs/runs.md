@@ -54,6 +54,7 @@ taps, except where marked.
 | 42 | wau_partition | 35,089 | GDS from an empty build folder on 12 threads, on the RTL with the reset and gate repairs (commit 6b2fe30; the partition's own files are unchanged); ECO of 39 swaps and 6 buffers routed to 0 markers in the second of two sessions; sign-off at f333530: SIGNOFF PASS (28 checks, lock compared) | +6.2 (sign-off +6.18) | 0.0 | +6.2 (sign-off +6.23) | 0 | 0 | 22,009 die | | reset_gate_repair.rst, signoff_wau_partition_run42.txt |
 | 43 | wau_top | 27,910 | clock tree, stopped in global routing: moving all 77 late gated groups up the tree put the gates' enables 562 ps short of setup before repair (-9.2 ps after) and left hold at -50.3 ps on scan paths | -9.2 at the clock tree | -12.8 | -50.3 | | | | | reset_gate_repair.rst |
 | 44 | wau_top | 27,910 | from the floorplan on run 42's views, late-gate step on port-path groups only (one gate moved); global route -7.1 ps with no overflow, detailed route to 0 markers in 78 min, +16.3 ps and -23.4 ps extracted; ECO of 92 swaps and 15 buffers routed to 0 markers in the fifth of five sessions (four DRT-1231 stops); sign-off at a4e6b1b: SIGNOFF FAIL on the pending rows of run 41's hold and slew misses, which now pass, and on port skew (71.6 ps at SS at one scan chain head); again at a3bf53e with those rows removed: SIGNOFF OPEN, 28 checks pass, port skew open; flat timing -6.0 ps at SS | +16.5 (sign-off 0.0 at the borrowing lockups) | 0.0 | +6.0 (sign-off +6.05) | 0 | 0 | 123,486 die | | reset_gate_repair.rst, signoff_wau_top_run44.txt |
+| 45 | wau_top | 27,910 | run 44 with the late ECO stage (8 threads): the head of scan chain 7 moved to its clock gate's output with three delay buffers on the next scan input, the query station's entry gate swapped to the L flavour for the flat view's port reference; routed to 0 markers in the second of two sessions (one DRT-1231 stop), 58 min; `make signoff SIGNOFF_LEVELS=wau_top` at 14740bc: SIGNOFF PASS (29 checks, lock compared), port skew 43.1 ps at SS; flat timing passes at SS and FF; partition run 42 signed again at 24d0c52 with the new bench: SIGNOFF PASS | +16.7 (sign-off 0.0 at the borrowing lockups) | 0.0 | +6.0 (sign-off +5.98) | 0 | 0 | 123,486 die | 38,557 | late_eco.rst, signoff_wau_top_run45.txt, signoff_wau_partition_run42_bench.txt |
 
 The routed figures of runs 16 and 18 come from the flow's own extraction, which then took every via as ideal
 (``runs/timing_eco.rst``); from run 23 it uses the platform's via resistance and equals sign-off's. Their hold figure is a scan input
