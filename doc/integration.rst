@@ -350,8 +350,11 @@ count from the mean clock arrival of the registers, and the flat view counts
 the partitions' registers too, whose clock arrives later, so every input path
 of the top has about 16 ps less in the flat view than in the top alone. The
 top's late ECO leaves input paths that margin (``doc/implementation.rst``).
-At FF the paths that cross a partition boundary hold with +11.5 ps. Shift mode
-was not timed flat.
+At FF the paths that cross a partition boundary hold with +11.5 ps. The flat
+view that ``make handoff`` built from runs 42 and 45, read back from its own
+folder, gives the same functional figures, and in shift mode setup +4,390 ps
+and hold +28.4 ps at SS, setup +4,666 ps and hold +6.2 ps at FF, with the
+registers behind held clock gates untimed as described above.
 
 
 Partition budgets
@@ -500,14 +503,14 @@ whose power comes only from abstract models.
      - 3.124 keys per cycle, 78.1% of the peak of 4
      - bench ``+test=workload`` in the sign-off of partition run 42
    * - standard-cell power at full load
-     - 110.424 mW
-     - ``scripts/idle_power.py`` on the final netlists of runs 42 and 44
+     - 110.425 mW
+     - ``scripts/idle_power.py`` on the final netlists of runs 42 and 45
    * - standard-cell power when idle, clocks running
      - 8.917 mW
-     - ``scripts/idle_power.py`` on the final netlists of runs 42 and 44
+     - ``scripts/idle_power.py`` on the final netlists of runs 42 and 45
    * - idle share of full load
      - 8.1%
-     - ``scripts/idle_power.py`` on the final netlists of runs 42 and 44
+     - ``scripts/idle_power.py`` on the final netlists of runs 42 and 45
 
 The read latency is the RTL's fixed pipeline, the same for every bank, and
 the RTL's assertions on it held in all 12,719 cycles of the workload run

@@ -838,8 +838,8 @@ The limits that the sign-off command checks stand in
        the sign-off of partition run 42
    * - idle standard-cell power
      - at most 15% of full load
-     - 8.1% on the final netlists of runs 42 and 44 with typical
-       parasitics (8.917 mW idle against 110.424 mW busy)
+     - 8.1% on the final netlists of runs 42 and 45 with typical
+       parasitics (8.917 mW idle against 110.425 mW busy)
    * - SLVT cells
      - at most 28% at each level
      - 0.71% in the partition (run 42) and 1.09% in the top (run 45), final

@@ -105,6 +105,30 @@ The own checks of the same ``make signoff`` run::
     PASS  slvt_share               SLVT PASS
     PASS  floorplan                FLOORPLAN PASS
 
+    PASS  idle_power               IDLE POWER PASS: idle 8.917 mW against full load 110.425 mW of standard-cell power: 8.1% (limit 15%)
+
 The shift simulation had a hand-written model for the R flavour of ``ICGx1`` only, so the swapped gate stopped
 it before it ran. ``scripts/scan_shift.sh`` now gives every other flavour and size of clock gate the same model
-under its own name.
+under its own name, and the check, run again alone with the same command and log, passes::
+
+    PASS  scan_shift-wau_top       SCAN SHIFT PASS (wau_top passed in 118 s)
+
+Hand-off
+--------
+
+``make handoff`` then wrote the top's timing views (one session a corner) and gathered both levels' views and
+the flat view under ``build/handoff``. The flat view, read back from its own folder, passes in both modes::
+
+    flat netlist func SS: PASS, setup WNS 0.0 ps (TNS 0.0), hold WNS 11.1 ps (TNS 0.0)
+    flat netlist func FF: PASS, setup WNS 124.2 ps (TNS 0.0), hold WNS 6.0 ps (TNS 0.0)
+    flat netlist shift SS: PASS, setup WNS 4390.0 ps (TNS 0.0), hold WNS 28.4 ps (TNS 0.0)
+    flat netlist shift FF: PASS, setup WNS 4666.2 ps (TNS 0.0), hold WNS 6.2 ps (TNS 0.0)
+
+Not done
+--------
+
+* The late ECO's estimate of the flat reference offset and its 10 ps a delay buffer were checked only by the
+  flat run and sign-off that followed, not by a run of the stage on a second layout.
+* The timing ECO still reads the constraints before the extracted parasitics; it was not run again with the
+  order changed.
+* The idle power of the four mutants that only keep a clock gate open was not measured.

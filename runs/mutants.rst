@@ -168,3 +168,45 @@ logic of ``product_valid``) stay survivors, since they change only the busy
 flag or the slice gate's enable. Partition survivor 27 is a different mutant
 from top survivor 27. Coverage and the gate-level runs were not repeated with
 the two cases.
+
+Draws on the reset and gate repair
+----------------------------------
+
+On the RTL of commit 6b2fe30 (runs 42 and 44) partition survivor 111 came back. The gate repair moved when
+a slice's only query retires, and the 64 random rounds of ``+test=queue`` no longer reached that cycle. The
+queue run now has a second phase of 160 rounds with windows of one shape. Four empty windows at (4, 4) take
+one slice each, and after a delay of 0 to 39 cycles a fifth query at (28, 28) goes to the slice that took the
+first of them, so its retirement falls in the same cycle every round. With the mutant, a copy of the RTL
+with the same fault loses that query at delay 16 and reports a result with the old head's tag::
+
+    ERROR ... (cycle 12641): unexpected result: tag 85 ...
+
+The partition's sign-off on run 42 with this bench (commit 24d0c52) catches 29 of 30 over all modules and 18
+of 20 in control logic.
+
+The other five survivors were traced in simulation of RTL copies with the same faults, with counters added
+to the copies, and none changes what the ports show:
+
+=====  ==============================================  =========================================================
+No.    Mutant                                          Effect
+=====  ==============================================  =========================================================
+27     ``key_line[2]`` inverted in the slice's busy    busy is 1 whenever the bit is 0; when it is 1, the key's
+       (partition)                                     last marker or its query is still held, so busy never
+                                                       drops early; the gate stays open 12,717 of 12,729
+                                                       workload cycles against 9,940
+95     ``credits_outstanding`` stuck at 1 in the       the slice gate never shuts, which is an ungated slice;
+       slice gate's enable (partition)                 the spine reads neither the gate nor this term
+105    ``multiplying`` inverted in the reset branch    ``product_valid`` feeds only the normalizer's busy, which
+       of ``product_valid`` (partition)                is then nearly always 1
+2      ``multiplying`` stuck at 0 (top draw, SE        busy drops for one cycle after step 16, while the spine's
+       partition)                                      slice enable holds the gate open; it dropped 2 times in
+                                                       the workload and 15 in the idle run, never at a shut gate
+11     ``result_tag[3]`` register output inverted      the bit toggles on every gated edge and is right in every
+       (top draw, SW partition)                        cycle in which ``result_valid`` is 1, since results come
+                                                       3 + 2k cycles after the tag read; 0 wrong tags with
+                                                       ``result_valid`` high against 7,357 wrong cycles between
+=====  ==============================================  =========================================================
+
+The first four only keep a clock gate open longer, which idle power would show. The bench does not measure
+power, and the idle power of these faults was not measured. The netlist mutants themselves were not simulated
+with the counters.
