@@ -90,7 +90,7 @@ only when the content of its inputs changes, so a build folder kept from an earl
 | `make signoff` | the sign-off runs of the partition and then the top (with `--record`; `SIGNOFF_LEVELS=wau_top` keeps the partition's last run), then the project's own checks, one summary line each; only SIGNOFF PASS at both levels and every own check passing signs the design off |
 | `make handoff` | the views of both levels and the flat view under `build/handoff`, described in `doc/integration.rst` |
 | `make check-floorplan` | holds the placed databases and the flow settings to the floorplan and scan targets |
-| `bash .ci/run` | the CI: model self-test, unit benches, four-state reset check, the self-tests of the own scripts that need no layout, `signoff --only lock,design,bench,coverage,mutants` at the top and `lock,design,coverage` at the partition, the partition flow through placement, the floorplan check and `signoff --early` at both levels; ends with `N passed, N failed`; 11 of 11 steps passed in a fresh clone with an empty HOME in 45 minutes on 3 cores beside a layout run (commit f86eeee) |
+| `bash .ci/run` | the CI: model self-test, unit benches, four-state reset check, the testbench at 8 lanes, the self-tests of the own scripts that need no layout, `signoff --only lock,design,bench,coverage,mutants` at the top and `lock,design,coverage` at the partition, the partition flow through placement, the floorplan check and `signoff --early` at both levels; ends with `N passed, N failed`; 12 of 12 steps passed in a fresh clone with an empty HOME in 40 minutes on 3 cores beside other runs (commit a0e570b) |
 | `bash scripts/bench.sh` | the top-level testbench, all 12 runs, at 16 lanes; `LANES=8 bash scripts/bench.sh` builds it from a copy of the package at 8 lanes |
 | `make unit` | the unit benches of the partition, the spine and the slice |
 | `bash scripts/xcheck.sh` | the four-state Icarus run after reset |
